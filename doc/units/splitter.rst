@@ -432,7 +432,7 @@ Sizes and rates
   started on the new slot's channel, at most 512 reads or 3.4 µs.
 - Four links need 80 Mword/s, 53% of a channel at one write a cycle. The controller's scrub
   takes 2 cycles in 240 (one step every 1.6 µs, the protection note's Scrub pace).
-- The reader moves a chunk in ``m + 8`` cycles of reads and responses plus about 30 cycles
+- The reader moves a chunk in ``m + 9`` cycles of reads and responses plus about 30 cycles
   for the hand-over and the next read command, 3.6 µs for a full chunk, 142 Mword/s. The
   engines need 80 Mword/s on average.
 - One read in flight and two buffers per engine keep every engine fed: an engine codes a

@@ -2,10 +2,10 @@ SRAM controller
 ===============
 
 Each SRAM channel has one ``sram_ctrl`` and one ``sram_pads``, both in ``sram_clk``. The
-controller takes one request a cycle from a single valid/ready stream, turns it into one
-SRAM command, checks and corrects every word it reads, walks the whole channel with a
-background scrub and fills the channel with valid codewords after every reset of the SRAM
-domain. ``sram_pads`` holds the 72 bidirectional DQ buffers, which the top level places
+controller takes one request a cycle from a single valid/ready stream into a skid register
+of two entries, turns each into one SRAM command, checks and corrects every word it reads,
+walks the whole channel with a background scrub and fills the channel with valid codewords
+after every reset of the SRAM domain. ``sram_pads`` holds the 72 bidirectional DQ buffers, which the top level places
 next to the controller's pad-side ports.
 
 The SRAM is a pipelined synchronous SRAM without bus turnaround cycles, 1M words of 72
@@ -59,7 +59,7 @@ Ports
    * - ``req_valid``, ``req_ready``
      - in, out
      - 1, 1
-     - request handshake
+     - request handshake, ``req_ready`` from a register
    * - ``req_write``
      - in
      - 1
@@ -144,22 +144,42 @@ the port on its pin with no load.
 Normal operation
 ----------------
 
-A request is taken on a rising edge with ``req_valid`` and ``req_ready`` both high. Every
-taken request becomes one SRAM command, in order, so reads and writes to one address take
-effect in the order they were taken. A read returns its response in the 8th cycle after
-the cycle in which it was taken, with ``rsp_valid`` high for one cycle. The latency is
-fixed, so responses come in request order and the requester must be able to take one
-response every cycle. ``rsp_tag`` carries ``req_tag``. Writes have no response.
+A request is taken on a rising edge with ``req_valid`` and ``req_ready`` both high, into a
+skid register of two entries at the port. Requests issue from the head of the skid, one a
+cycle and in the order they were taken, and each one becomes one SRAM command, so reads and
+writes to one address take effect in the order they were taken.
 
-The 8 cycles are the command register, the address pin register, two cycles of the SRAM,
-the input register, one register that spans the die to the decoder, and the two stages
-of ``secded_dec``.
+``req_ready`` is a register output. In every cycle it depends only on the controller's
+state at the edge that began the cycle, and never on ``req_valid``, ``req_write``,
+``req_addr``, ``req_code`` or ``req_tag`` in that cycle, so the requester may make its
+request depend on ``req_ready``. It is high while the port is open and the skid has room,
+and low during reset and fill and while both entries are full.
 
-``req_ready`` is low while the port is closed (reset and fill), while the scrub forces a
-slot, and for a read in the cycle right after any write command. The last rule keeps the
-SRAM from driving read data while write data still leave the pads (1.8 ns of overlap with
-the figures above). ``req_ready`` therefore depends on ``req_write`` in the same cycle, and
-the requester must not make ``req_valid`` or ``req_write`` depend on ``req_ready``.
+The head issues in the cycle after it was taken at the earliest. It waits while the scrub
+holds a slot, and a read at the head waits in the cycle right after any write command. The
+last rule keeps the SRAM from driving read data while write data still leave the pads (1.8
+ns of overlap with the figures above). A run of writes or a run of reads with no scrub or
+fill in between goes through at one request a cycle with one entry in use and ``req_ready``
+high throughout. When the head waits, the second entry takes the request of that cycle and
+``req_ready`` is low from the next cycle until the head issues.
+
+A read returns its response in the 8th cycle after it issued, with ``rsp_valid`` high for
+one cycle. A read taken into an empty skid issues in the next cycle, so the read latency is
+9 cycles from the cycle in which it was taken to ``rsp_valid``. A read that waits in the
+skid comes later by the cycles it waited. Responses come in request order and at most one a
+cycle, and the requester must be able to take one every cycle. ``rsp_tag`` carries
+``req_tag``. Writes have no response.
+
+The 9 cycles are the skid entry, the command register, the address pin register, two
+cycles of the SRAM, the input register, one register that spans the die to the decoder, and
+the two stages of ``secded_dec``.
+
+Every request passes through the skid, also when it is empty. A bypass from the port to
+the command register would keep the latency at 8 with ``req_ready`` still registered, but it
+would bring ``req_valid``, ``req_write`` and ``req_addr`` back into the arbitration, the
+scrub's hit compare and the command register in the cycle they arrive. That is the
+single-cycle path from the frame writer and the chunk reader across the die that the skid
+is there to cut, so we take the extra cycle.
 
 Efficiency
 ~~~~~~~~~~
@@ -242,10 +262,10 @@ The walker reads one word for each pulse of ``scrub_step``, from word 0 up, and 
 after word 1,048,575. The register bus gives a step every 1.6 µs (240 cycles), so a pass
 takes 1,048,576 × 240 = 251,658,240 cycles, 1.68 s at 150 MHz, against the 2 s limit.
 
-The walker's read takes a cycle in which no request is presented. If it has waited 32
-cycles it refuses traffic for one cycle and takes that one, or two cycles when its read
-would follow a write. The read goes through the same pipeline as a traffic read, and the
-walker acts on the result.
+The walker's read takes a cycle in which the skid holds no request. If it has waited 32
+cycles it holds the head of the skid for one cycle and takes that one, or for two cycles
+when its read would follow a write. The read goes through the same pipeline as a traffic
+read, and the walker acts on the result.
 
 .. list-table::
    :header-rows: 1
@@ -275,37 +295,42 @@ dispatch and scrub protocols, section Scrub pipeline) with the SRAM's longer rea
 its rules apply:
 
 - only a word with a single error is written back, a double error is counted and logged,
-- every traffic write taken after the walker's read is compared with the walker's word
+- every traffic write issued after the walker's read is compared with the walker's word
   until the write-back is issued, including the cycles the write-back waits, and a match
   cancels the write-back,
 - the result is counted in the correction stage, whatever happens to the write-back.
 
 The protocol drops a result only when a traffic write and the walker's read meet in one
 cycle. The SRAM takes one command a cycle, so that never happens here and no result is
-dropped. The walker sees taken commands one cycle late, from registers, and its word
+dropped. The walker sees issued commands one cycle late, from registers, and its word
 moves only on the way to idle, where traffic writes do not matter, so the order of the
 compare is kept.
 
-With ``c`` the cycle in which the walker's read is taken and ``c + d`` the cycle in which
-a traffic write to the same word is taken, a single error in the word and the port
-otherwise idle:
+With ``c`` the cycle in which the walker's read issues on an idle port and ``c + d`` the
+cycle in which a traffic write to the same word is taken at the port, a single error in
+the word and the port otherwise idle:
 
 .. list-table::
    :header-rows: 1
 
    * - ``d``
      - Outcome
-   * - 0 or less
+   * - −1 or less
      - the read sees the new word, clean
-   * - 1 to 9
+   * - 0 to 8
      - the single error is counted, the write-back is cancelled
-   * - 10 or more
+   * - 9 or more
      - the single error is counted and the write-back precedes the traffic write
 
-Traffic is refused by the scrub for at most two cycles in a row, and for at most two
+The write issues one cycle after it is taken, so these are the bounds of the command order
+(0 or less, 1 to 9, 10 or more) moved by the skid's cycle. A write taken in the cycle
+before the read would issue goes first, and the read follows it after the gap.
+
+The scrub holds the head of the skid for at most two cycles in a row, and for at most two
 cycles per read of the walker and two per write-back (the write-back and the gap before a
-following read). In a rare case the force flag outlives a grant by one cycle and refuses
-one more. A word takes less than 80 cycles even under full load, so no step is lost. A
+following read). Under full load the port refuses traffic for as many cycles as the head
+is held. In a rare case the force flag outlives a grant by one cycle and holds the head one
+more. A word takes less than 80 cycles even under full load, so no step is lost. A
 step that comes while the walker is busy is kept, and a further one merges with it.
 
 The protocol's limits hold here too. An upset that lands in a word between its read and
@@ -318,9 +343,10 @@ Fill
 
 After the reset, ``fill_busy`` is high and the controller writes the zero codeword (all
 72 bits 0, a valid codeword) into words 0 to 1,048,575, one a cycle. The port refuses
-every request and the walker ignores its steps until the last fill write has been issued. The fill takes 1,048,576 cycles, 6.99 ms. The first request taken is in the cycle
-after ``fill_busy`` falls, or one later for a read, because the last fill command was a
-write.
+every request and the walker ignores its steps until the last fill write has been issued.
+The fill takes 1,048,576 cycles, 6.99 ms. The first request is taken in the cycle after
+``fill_busy`` falls and issues in the next one, a read too, because by then the last fill
+write is two cycles old.
 
 The parameter ``FILL_WORDS`` shortens the fill. It is for simulation only, and elaboration
 fails unless it is 1,048,576 or ``SIMULATION`` is defined. Only the four-state testbench
@@ -359,8 +385,8 @@ Resets
 A reset of the SRAM domain acts on the controller at once:
 
 - ``req_ready`` and ``rsp_valid`` are low, the port refuses every transfer,
-- reads in flight are dropped and never answered, and writes in flight may or may not
-  reach the SRAM,
+- requests held in the skid are dropped, reads in flight are never answered, and writes
+  already issued may or may not reach the SRAM,
 - ``pad_ce_n``, ``pad_we_n`` and ``pad_oe_n`` go high, ``pad_adv_ld_n`` low and every DQ pad is
   released, asynchronously,
 - the clock pin keeps running, so the SRAM registers the deselect.
@@ -376,9 +402,15 @@ Protected state
 
 Every register below is triplicated with ``tmr_reg`` in slices of at most four bits, and
 each copy computes its next value from its own vote. Copy 0 drives the outputs, and the
-select of the write data has a vote of its own. The 72-bit codeword registers (request,
-write-back, write pipeline, captured and decoded words) and the address pipeline of the
-error log are data path and not triplicated.
+select of the write data has a vote of its own. The 72-bit codeword registers (the two skid
+entries, request, write-back, write pipeline, captured and decoded words) and the address
+pipeline of the error log are data path and not triplicated.
+
+The skid keeps its two codewords in two fixed code slots, and each entry names its slot.
+A slot that no entry holds loads ``req_code`` on every edge, taken or not, and the head's
+slot is copied into the request register on every edge, so the command that issues it
+finds its codeword there one cycle later. The slot enables come from registered busy
+flags, which keeps the 144 codeword bits off the issue decision.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +418,9 @@ error log are data path and not triplicated.
    * - Register
      - Bits
      - Content
+   * - ``issue.skid``
+     - 5 + 2 × (22 + ``TAG_W``)
+     - port ready, busy flags of the two code slots, valid of each entry, and code slot, write, tag and address of each entry
    * - ``issue.fill``
      - 23
      - busy, last word, carry, fill address
@@ -426,12 +461,23 @@ error log are data path and not triplicated.
 Resources and timing
 --------------------
 
-Out of context at 200 MHz (``--placer static``), the controller uses 2,150 LUTs, 1,585
-flip-flops and no block RAM. The routed maximum frequency on seeds 1 to 4 is 216.2, 217.0,
-219.1 and 221.9 MHz. Placed on channel A's pins behind a stub, with every I/O register
-packed into its I/O cell, ``sram_clk`` routes at 182.6 MHz. The run record is in
-``runs/ooc/sram``. The controller has no queue, because the response has a fixed latency
-and the requester takes it, so the four block RAMs of the budget are not used.
+Out of context at 200 MHz (``--placer static``, ``TAG_W`` 4), the controller uses 2,626
+LUTs, 1,915 flip-flops and no block RAM, of which the skid takes 476 LUTs and 330
+flip-flops. The routed maximum frequency on seeds 1 to 3 is 220.5, 217.1 and 204.3 MHz,
+against 216.2, 217.0 and 219.1 MHz before the skid. The worst paths are the walker's
+result decision and the mismatch tree, as before. The hit compare from the head was first
+mapped as a chain of four LUTs and missed 200 MHz on two seeds, so its pairs of address
+bits are kept.
+
+With ``TAG_W`` 1, as in the image, Yosys counts 2,393 LUT positions (LUT4 and two per
+CCU2C) against 1,949 before the skid. Two controllers then come to about 4,700 of the
+4,800 in the budget.
+
+Placed on channel A's pins behind a stub, with every I/O register packed into its I/O
+cell, ``sram_clk`` routed at 182.6 MHz before the skid. That run and its record in
+``runs/ooc/sram`` have not been repeated with the skid. The controller's only queue is the
+skid, in registers, because the response has a fixed latency from the command and the
+requester takes it, so the four block RAMs of the budget are not used.
 
 Verification
 ------------
@@ -475,15 +521,18 @@ counts reads that follow a write with no idle cycle.
 
    * - Test
      - Result
-   * - fill after reset, request held from the first cycle
-     - 1,048,576 cycles (6.99 ms), every word zero, request taken one cycle after the fill
+   * - fill after reset, read held from the first cycle
+     - 1,048,576 cycles (6.99 ms), every word zero, read taken in the cycle after the fill
    * - random traffic, 100,000 requests, 85% offered, windows of 64 words
-     - every response checked against the reference and the SRAM, latency 8 each
+     - every response checked against the reference and the SRAM, 8 cycles after its
+       command and 9 to 12 after it was taken, and every cycle that a request waited at
+       the head of the skid explained by a scrub or fill command, the gap after a write or
+       the late force flag
    * - 8 single and 4 double errors injected, then read
      - corrected or passed, flagged, counted, last double address logged
    * - single and double error ahead of the walker
      - single written back, double reported and logged, no write-back
-   * - traffic write at ``d`` = −2 to 12
+   * - traffic write taken at ``d`` = −2 to 12
      - outcomes as in the scrub table, no write-back after a traffic write
    * - frame writer pattern, 4 links, 524,288 words, bursts of 8, a step every 240 cycles
      - 99.17%, at most 2 refusals in a row and 2 per scrub read
@@ -491,7 +540,7 @@ counts reads that follow a write with no idle cycle.
      - 99.58%, at most 1 refusal in a row
    * - reset in random traffic, random length and phase
      - port closed, bus released, no response after the reset, every word refilled
-   * - reset 11.3, 14.3 and 21.0 ns after a write was taken
+   * - reset 18.0, 21.0 and 27.7 ns after a write was taken
      - SRAM writes a released bus, fill repairs the word, no double error later
    * - whole scrub pass, a step every 12 cycles (``make pass``)
      - 1,048,576 words in 12,582,911 cycles, every word read exactly once
@@ -510,3 +559,5 @@ Not covered
 - The scrub pass at 240 cycles a word is derived, and checked only from the spacing of the
   walker's reads under load.
 - Upsets of the triplicated registers are not injected by this testbench.
+- The whole design has not been placed and routed with the skid, so the gain on the path
+  from the frame writer and the chunk reader through the port is not measured.

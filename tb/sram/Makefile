@@ -15,9 +15,9 @@ SLANG := read_slang --best-effort-hierarchy
 VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint \
                    -Wno-style -Wno-ZERODLY -DSIMULATION -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1"
 
-.PHONY: test lint guard verilator icarus pass clean
+.PHONY: test lint guard verilator port icarus pass clean
 
-test: lint guard verilator icarus
+test: lint guard verilator port icarus
 
 # LINT
 lint:
@@ -44,6 +44,15 @@ $(BUILD)/verilator/sram_ctrl_tb: $(RTL) $(PADS) $(MODELS) $(HERE)/sram_ctrl_tb.s
 verilator: $(BUILD)/verilator/sram_ctrl_tb
 	cd $(BUILD) && $(BUILD)/verilator/sram_ctrl_tb +seed=1 | tee verilator.log
 	grep -q "sram_ctrl_tb PASSED" $(BUILD)/verilator.log
+
+# REQUEST PORT
+$(BUILD)/port/tb_port: $(RTL) $(PADS) $(MODELS) $(HERE)/tb_port.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/port -o tb_port --top-module tb_port \
+	  $(RTL) $(PADS) $(MODELS) $(HERE)/tb_port.sv
+
+port: $(BUILD)/port/tb_port
+	cd $(BUILD) && $(BUILD)/port/tb_port +seed=1 | tee port.log
+	grep -q "tb_port PASSED" $(BUILD)/port.log
 
 # FOUR-STATE RUN
 icarus:

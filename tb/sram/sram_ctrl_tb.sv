@@ -10,7 +10,8 @@ module sram_ctrl_tb;
   parameter int STEP_INTERVAL = 240;       // scrub steps of the register bus, 1.6 us
 
   localparam int  TAG_W    = 4;
-  localparam int  LATENCY  = 8;            // accepting cycle to response cycle
+  localparam int  LATENCY  = 8;            // command cycle to response cycle
+  localparam int  SKID     = 1;            // accepting cycle to command cycle, skid empty
   localparam int  WORDS    = 1 << 20;
   localparam real PERIOD   = 6.666;
   localparam real LAG      = 3.75;         // sram_clk_out, 202.5 degrees
@@ -140,6 +141,21 @@ module sram_ctrl_tb;
   traffic_t reads_waiting[$];  // accepted reads, waiting for the response
   logic [71:0] read_data[$];   // what the SRAM returned for them
   bit          read_unknown[$];
+  longint      read_issued[$];  // and the edge of their command
+
+  // COMMANDS BY EDGE
+  // Every command seen at the SRAM, kept for a while, so that each cycle in which
+  // traffic waited at the head of the skid can be explained.
+  localparam int RING = 256;
+  localparam byte COMMAND_WRITE = 1, COMMAND_TRAFFIC = 2;
+
+  longint ring_edge [RING];
+  byte    ring_kind [RING];
+
+  function automatic bit command_at(input longint edge_number, output byte kind);
+    kind = ring_kind[int'(edge_number % RING)];
+    return edge_number > 0 && ring_edge[int'(edge_number % RING)] == edge_number;
+  endfunction
 
   // SCRUB ERRORS EXPECTED
   typedef struct packed {
@@ -163,6 +179,8 @@ module sram_ctrl_tb;
 
   // STATISTICS
   longint accepted_count, offered_count, refused_run, refused_run_max, refused_total;
+  longint last_traffic_issue, head_wait_max, late_force_waits, answered_reads, shortest_reads;
+  longint latency_min = 1000, latency_max;
   longint fill_writes, fill_next, leftover_writes, scrub_reads, scrub_writes;
   longint single_pulses, double_pulses;
   longint last_scrub_accept;
@@ -170,15 +188,52 @@ module sram_ctrl_tb;
   bit     filling, leftovers_allowed, track_refusals;
   longint fill_start_edge, fill_done_edge;
 
+  // TRAFFIC AT THE HEAD
+  // A request reaches the head of the skid at the edge that takes it or at the edge
+  // that issues the one before it, and issues one edge later unless the cycle is spent
+  // on the scrub or the fill, on the gap after a write, or on the force flag that
+  // outlives a scrub grant by one cycle.
+  task automatic check_issue(input traffic_t entry, input longint issued);
+    longint head;
+    byte    kind, prior;
+    bit     here, previous;
+
+    if (issued <= entry.accepted) begin
+      fail($sformatf("request to %05h issued at edge %0d, taken at %0d", entry.address, issued, entry.accepted));
+      return;
+    end
+    head = (last_traffic_issue > entry.accepted) ? last_traffic_issue : entry.accepted;
+    if (issued - head - 1 > head_wait_max) head_wait_max = issued - head - 1;
+    for (longint edge_number = head + 1; edge_number < issued; edge_number++) begin
+      here     = command_at(edge_number, kind);
+      previous = command_at(edge_number - 1, prior);
+      if (here && (kind & COMMAND_TRAFFIC) == 0) continue;
+      if (previous && (prior & COMMAND_WRITE) != 0) continue;
+      if (previous && (prior & COMMAND_TRAFFIC) == 0) begin
+        late_force_waits++;
+        continue;
+      end
+      fail($sformatf("request to %05h waited at the head without cause at edge %0d", entry.address, edge_number));
+    end
+    last_traffic_issue = issued;
+  endtask
+
   // MODEL ACCESSES
+  // The SRAM records a read one edge and a write two edges after its address edge, and
+  // each is seen here at the next edge of sram_clk.
   task automatic take_access(input bit write, input bit undriven, input bit [19:0] address,
                              input logic [71:0] data);
-    bit traffic;
+    bit     traffic;
+    longint issued;
 
- access_number++;
+    access_number++;
     if (debug) $display("%0d sram %s %05h %018h%s", edge_count, write ? "W" : "R", address, data, undriven ? " undriven" : "");
     traffic = in_flight.size() > 0 && in_flight[0].write == write && in_flight[0].address == address
               && (!write || in_flight[0].code === data);
+    issued = write ? edge_count - 4 : edge_count - 3;
+    ring_edge[int'(issued % RING)] = issued;
+    ring_kind[int'(issued % RING)] = (write ? COMMAND_WRITE : 0) | (traffic ? COMMAND_TRAFFIC : 0);
+    if (traffic) check_issue(in_flight[0], issued);
 
     if (write) begin
       if (traffic) begin
@@ -216,6 +271,7 @@ module sram_ctrl_tb;
         void'(in_flight.pop_front());
         read_data.push_back(data);
         read_unknown.push_back(!known(address));
+        read_issued.push_back(issued);
       end else begin
         secded_result_t checked;
         scrub_t         pending;
@@ -256,6 +312,7 @@ module sram_ctrl_tb;
     traffic_t       entry;
     logic [71:0]    data;
     bit             data_unknown;
+    longint         issued, latency;
     secded_result_t expected;
     pulse_t         pulse;
 
@@ -270,9 +327,16 @@ module sram_ctrl_tb;
     end
     data = read_data.pop_front();
     data_unknown = read_unknown.pop_front();
+    issued = read_issued.pop_front();
 
-    if (edge_count - entry.accepted != LATENCY)
-      fail($sformatf("response latency %0d", edge_count - entry.accepted));
+    latency = edge_count - entry.accepted;
+    if (edge_count - issued != LATENCY)
+      fail($sformatf("response %0d cycles after the command", edge_count - issued));
+    if (latency < SKID + LATENCY) fail($sformatf("response latency %0d", latency));
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    answered_reads++;
+    if (latency == SKID + LATENCY) shortest_reads++;
     if (rsp_tag !== entry.tag) fail("response tag");
     if (data_unknown) fail($sformatf("traffic read of %05h whose content is unknown", entry.address));
 
@@ -428,6 +492,8 @@ module sram_ctrl_tb;
     reads_waiting.delete();
     read_data.delete();
     read_unknown.delete();
+    read_issued.delete();
+    last_traffic_issue = 0;
     scrub_pending.delete();
     pulses_expected.delete();
     leftovers_allowed = 1'b1;
@@ -460,9 +526,9 @@ module sram_ctrl_tb;
     send(1'b0, address, '0);
     presented = edge_count;
     while (accepted_count == 0 || in_flight.size() == 0 && reads_waiting.size() == 0) @(posedge sram_clk);
-    if (fill_done_edge == 0 || reads_waiting[0].accepted <= fill_done_edge)
+    if (fill_done_edge == 0 || reads_waiting[0].accepted < fill_done_edge)
       fail($sformatf("%s: access taken before the fill was done", name));
-    else if (reads_waiting[0].accepted != fill_done_edge + 1)
+    else if (reads_waiting[0].accepted != fill_done_edge)
       fail($sformatf("%s: first read taken %0d cycles after the fill", name,
                      reads_waiting[0].accepted - fill_done_edge));
     $display("%s: request from edge %0d taken at edge %0d, fill done at edge %0d", name, presented,
@@ -505,6 +571,8 @@ module sram_ctrl_tb;
     valid_percent = 100;
     check_counts("random");
     $display("random: %0d requests, %0d scrub reads, %0d scrub write-backs", count, scrub_reads, scrub_writes);
+    $display("random: read latency %0d to %0d cycles, %0d of %0d reads at %0d, longest wait at the head %0d, %0d cycles held by a late force",
+             latency_min, latency_max, shortest_reads, answered_reads, SKID + LATENCY, head_wait_max, late_force_waits);
   endtask
 
   task automatic test_traffic_errors();
@@ -599,14 +667,16 @@ module sram_ctrl_tb;
       while (edge_count < read_edge + 40) @(posedge sram_clk);
       wait_idle();
 
+      // The write issues one cycle after it is taken, so the bounds of the command order
+      // move down by one.
       rereads = int'(scrub_reads - reads) - 1;
       if (traffic_write_seen.exists(target) == 0 || reference[target] !== code)
         fail($sformatf("race %0d: word %05h does not hold the traffic write", offset, target));
-      if (offset <= 0) begin
+      if (offset <= -SKID) begin
         if (rereads != 0 || scrub_writes != writes || single_pulses != singles)
           fail($sformatf("race %0d: expected a clean read, got %0d re-reads, %0d write-backs, %0d reports",
                          offset, rereads, scrub_writes - writes, single_pulses - singles));
-      end else if (offset <= 9) begin
+      end else if (offset <= 9 - SKID) begin
         if (rereads != 0 || scrub_writes != writes || single_pulses != singles + 1)
           fail($sformatf("race %0d: expected a report and no write-back, got %0d re-reads, %0d write-backs, %0d reports",
                          offset, rereads, scrub_writes - writes, single_pulses - singles));
@@ -702,7 +772,7 @@ module sram_ctrl_tb;
 
   // Reset after the SRAM took the write address and before it takes the data, so it
   // completes the write with a released bus. The offset is counted from the edge that
-  // took the request.
+  // took the request, and the write issues one edge later.
   task automatic test_reset_after_write(input real offset);
     bit [19:0] target;
     longint    doubles;
@@ -787,9 +857,9 @@ module sram_ctrl_tb;
     if (selected == "pass")     test_scrub_pass();
     if (wanted("reset"))        test_reset_traffic();
     if (wanted("reset_write")) begin
-      test_reset_after_write(1.7 * PERIOD);
-      test_reset_after_write(2.0 * PERIOD + 1.0);
-      test_reset_after_write(3.0 * PERIOD + 1.0);
+      test_reset_after_write((SKID + 1.7) * PERIOD);
+      test_reset_after_write((SKID + 2.0) * PERIOD + 1.0);
+      test_reset_after_write((SKID + 3.0) * PERIOD + 1.0);
     end
 
     check_counts("end");

@@ -146,9 +146,10 @@ module sram_xcheck_tb;
     expect_read(20'd17, code);
     expect_read(20'd18, '0);
 
-    // Reset after the SRAM took a write address: the word holds X until the fill
+    // Reset after the SRAM took a write address: the word holds X until the fill. The
+    // write issues from the skid one cycle after it is taken.
     request(1'b1, 20'd9, secded_encode(64'h5555));
-    #(2.0 * PERIOD + 1.0) rst = 1'b1;
+    #(3.0 * PERIOD + 1.0) rst = 1'b1;
     repeat (4) @(posedge sram_clk);
     if (!(^(sram.peek(20'd9)) === 1'bx)) fail("write with a released bus did not store X");
     #1 rst = 1'b0;
