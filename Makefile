@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 include $(ROOT)/scripts/flow/sources.mk
 
-.PHONY: lint synth pack-only full seeds reports negative-flow ooc model test clean-flow FORCE
+.PHONY: lint synth pack-only full seeds bands reports negative-flow ooc model test clean-flow FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the hash of its inputs changes, not when a date does. The
@@ -88,8 +88,9 @@ DEVICE     := --85k --package CABGA756 --speed 8
 SEED       := 1
 SEEDS      := $(SEED) 2 3 4
 FLOORPLAN  := $(ROOT)/scripts/floorplan.py
+BANDS      := $(ROOT)/constraints/bands.json
 
-# NO_FLOORPLAN=1 places without the sub-boxes, to separate a legalisation failure of the
+# NO_FLOORPLAN=1 places without the bands, to separate a legalisation failure of the
 # floorplan from one of the design. The TMR placement check then fails, as it must.
 PRE_PLACE  := $(if $(NO_FLOORPLAN),,--pre-place $(FLOORPLAN))
 
@@ -109,11 +110,11 @@ pack-only: $(BUILD)/pack/passed
 PNR := $(BUILD)/pnr
 
 $(STAMPS)/pnr.sha: $(STAMP_CHECK)
-	$(call stamp,cat $(LPF) $(FLOORPLAN); nextpnr-ecp5 --version 2>&1)
+	$(call stamp,cat $(LPF) $(FLOORPLAN) $(BANDS); nextpnr-ecp5 --version 2>&1)
 
 $(PNR)/seed%/exit: $(SYNTH)/pcu_top.json $(STAMPS)/pnr.sha
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
-	cd $(dir $@) && status=0 && FLOORPLAN_SUMMARY=floorplan.json nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< \
+	cd $(dir $@) && status=0 && FLOORPLAN_SUMMARY=floorplan.json FLOORPLAN_BANDS=$(BANDS) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< \
 	  --placer static --seed $* --threads 1 $(PRE_PLACE) \
 	  --write routed.json --sdf routed.sdf --report report.json --textcfg pcu_top.config \
 	  --log pnr.log -q || status=$$?; echo $$status > exit.new
@@ -121,6 +122,15 @@ $(PNR)/seed%/exit: $(SYNTH)/pcu_top.json $(STAMPS)/pnr.sha
 	@echo "seed $*: nextpnr exit $$(cat $@)"
 
 seeds: $(addprefix $(PNR)/seed,$(addsuffix /exit,$(SEEDS)))
+
+# COPY BANDS
+# The bands are centred where a placement without them puts each unit's protected
+# registers. The result is committed, so a full run does not depend on this step.
+bands: $(SYNTH)/pcu_top.json
+	mkdir -p $(BUILD)/bands
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --placer static --seed $(SEED) --threads 1 --no-route \
+	  --write $(BUILD)/bands/placed.json --log $(BUILD)/bands/place.log -q
+	$(PYTHON) $(ROOT)/scripts/derive_bands.py $(BUILD)/bands/placed.json --out $(BANDS)
 
 # BITSTREAM
 $(BUILD)/pcu_top.bit: $(PNR)/seed$(SEED)/exit
