@@ -29,7 +29,7 @@ Ports
    * - ``cb_scrub_step``
      - 1
      - ``sram_clk``
-     - pulse, the scrub checks one word
+     - pulse, the scrub checks one word, registered on entry
    * - ``cb_err_single``, ``cb_err_double``, ``cb_err_addr``
      - 1, 1, 10
      - ``sram_clk``
@@ -82,6 +82,8 @@ Start
 ~~~~~
 
 The splitter fills a buffer, then offers a start. The engine keeps one waiting start, so ``start_ready`` is high whenever none is waiting, also while it codes the other buffer. From ``start_hdr`` it keeps bits ``[30:16]``, which are ``ecc``, ``gap``, ``link``, ``missing``, the reserved bit and ``periods`` (``m - 1``). Bits ``raw`` and ``length`` of the template are ignored.
+
+While no start waits, the fields of the waiting start follow ``start_buf``, ``start_slot`` and ``start_hdr``, so ``start_valid`` reaches only the pending flag, ``ready`` and the buffer hold, each through one LUT.
 
 A chunk starts once its start has waited three cycles and the previous chunk is done. Back to back, the next start is taken in the cycle after the previous ``done_valid``. The buffer must not be written from the start handshake until ``buf_free`` for it.
 
@@ -142,6 +144,8 @@ Completion
 ~~~~~~~~~~
 
 ``done_valid`` and ``buf_free`` are asserted together for one cycle, after the last slot write and the last CRC step. ``done_hdr`` is the template with ``raw``, ``length`` and the ``ecc`` flag filled in.
+
+Every port of the start and completion handshakes leaves the engine from a register through one voter at most, so no logic of the engine is in series with the splitter's or the stitcher's in one cycle. ``start_ready``, ``done_valid`` and ``buf_free`` are flags of the control state (``ready`` and ``done``) computed from its next value. The length and ``ecc`` bits of ``done_hdr`` are registered every cycle in a delay line of 17 bits (``done_record``). They have settled a cycle before ``done_valid``, because the last of them to change is the ``ecc`` flag of a raw pass's last read, two cycles before ``done_valid``. ``done_crc`` is the CRC register itself.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +208,7 @@ Resets
 Protection
 ----------
 
-Every control register of the coder sits in one ``tmr_reg_tap`` of 112 bits per copy (``control_state``). Its next value is computed by ``engine_control``, instantiated three times as ``tmr_logic0`` to ``tmr_logic2``, each from its own copy's voted view. The data path and the ports use copy 0's view, which is a vote of all three registers.
+Every control register of the coder sits in one ``tmr_reg_tap`` of 114 bits per copy (``control_state``). Its next value is computed by ``engine_control``, instantiated three times as ``tmr_logic0`` to ``tmr_logic2``, each from its own copy's voted view. The data path and the ports use copy 0's view, which is a vote of all three registers.
 
 .. list-table:: Triplicated registers
    :header-rows: 1
@@ -212,12 +216,12 @@ Every control register of the coder sits in one ``tmr_reg_tap`` of 112 bits per 
    * - Field
      - Bits
      - Use
-   * - ``phase``
-     - 2
-     - idle, coding pass, raw pass, done
-   * - ``running``, ``pending``, ``settle``
-     - 1, 1, 2
-     - start intake
+   * - ``phase``, ``done``
+     - 2, 1
+     - idle, coding pass, raw pass, done, and the done flag for ``done_valid`` and ``buf_free``
+   * - ``running``, ``pending``, ``ready``, ``settle``
+     - 1, 1, 1, 2
+     - start intake, ``ready`` for ``start_ready``
    * - ``pending_buffer``, ``pending_slot``, ``pending_header``
      - 1, 2, 15
      - the waiting start
@@ -249,7 +253,7 @@ Every control register of the coder sits in one ``tmr_reg_tap`` of 112 bits per 
      - 2
      - scrub hold per buffer
 
-The scrub hold in ``sram_clk`` is a separate one-bit ``tmr_reg`` (``scrub_hold``). The chunk buffer's own pointers and flags are triplicated inside ``ecc_ram_dc``, as the protection primitives document describes.
+The scrub hold in ``sram_clk`` is a separate one-bit ``tmr_reg`` (``scrub_hold``), and so is the scrub step, registered on entry as a delay line (``step_state``). The completion record (``done_record``, 17 bits) is a delay line as the protection primitives document describes. All three copies are loaded every cycle from the header formed from copy 0's view, and the port reads one vote of them. The chunk buffer's own pointers and flags are triplicated inside ``ecc_ram_dc``, as the protection primitives document describes.
 
 We did not triplicate these registers:
 
@@ -271,16 +275,16 @@ The engine is placed and routed out of context by ``runs/ooc/engine/run.sh``, wi
      - Engine
      - Budget per engine
    * - LUT4, Yosys
-     - 3,428
+     - 3,472
      -
    * - CCU2C (two LUT positions each), Yosys
-     - 319
+     - 314
      -
    * - LUT positions in use, nextpnr (``TRELLIS_COMB``)
-     - 4,332
+     - 4,358
      - about 4,200
    * - flip-flops
-     - 2,532
+     - 2,594
      -
    * - DP16KD
      - 4
@@ -289,13 +293,13 @@ The engine is placed and routed out of context by ``runs/ooc/engine/run.sh``, wi
      - 0
      - 0
    * - ``core_clk`` Fmax, seeds 1 and 2
-     - 130.1 and 135.5 MHz
+     - 135.5 and 130.1 MHz
      - 120 MHz
    * - ``sram_clk`` Fmax, seeds 1 and 2
-     - 203.4 and 214.7 MHz
+     - 216.2 and 202.3 MHz
      - 200 MHz
 
-The LUT figure is 3% above the budget by nextpnr's count and 3% below it by Yosys's. The ``core_clk`` limit is the scan step, from the step count through the option weight and the cost adder. The ``sram_clk`` limit lies inside ``ecc_ram_dc``, on the scrub read from the block RAM's port A output into the scrub decoder. The engine's only own logic in ``sram_clk`` is the scrub hold register.
+The LUT figure is 4% above the budget by nextpnr's count and 2% below it by Yosys's. The registered port flags, the completion record and the scrub step cost 66 LUT positions and 62 flip-flops. The ``core_clk`` limit is now the control's own next state (7.38 and 7.68 ns), and before these flags it was the scan step, from the step count through the option weight and the cost adder. The ``sram_clk`` limit lies inside ``ecc_ram_dc``, on the scrub read from the block RAM's port A output into the scrub decoder. The engine's only own logic in ``sram_clk`` is the scrub hold and scrub step registers.
 
 Verification
 ------------
@@ -318,8 +322,8 @@ The testbench writes each chunk through ``cb_we``, starts it and compares the sl
    * - scrub at full rate
      - four chunks with a single error in every fourth word, write-backs counted, none into a held buffer
    * - upsets (``FAULT_INJECT`` build)
-     - one bit of one copy of the control state flipped every 150 to 400 cycles over every case, each of the 112 bits at least once, every result exact, ``mismatch`` seen
+     - one bit of one copy of the control state flipped every 150 to 400 cycles over every case, each of the 114 bits at least once, and one bit of one copy of the completion record flipped on the edge into every ``done_valid``, each of its 17 bits at least once, now and then one copy of the scrub step, every result exact, ``mismatch`` seen
 
-The negative checks plant a fault and require the testbench to fail: a wrong expected CRC, an upset in two copies at once, ties going to the higher identifier, a wrong lane order in raw words, no scrub hold, and no CRC correction for the padding bits. Each of them is caught.
+The negative checks plant a fault and require the testbench to fail: a wrong expected CRC, an upset in two copies at once, ties going to the higher identifier, a wrong lane order in raw words, no scrub hold, no CRC correction for the padding bits, and a completion record read from one copy without its vote. Each of them is caught.
 
-We have not run the engine in a four-state simulator. Its modules elaborate in Icarus, but the block RAM model used by the chunk buffer does not parse there. Upsets were injected into the control state only, not into the data path or the chunk buffer words.
+We have not run the engine in a four-state simulator. Its modules elaborate in Icarus, but the block RAM model used by the chunk buffer does not parse there. Upsets were injected into the control state, the completion record and the scrub step, not into the data path or the chunk buffer words.

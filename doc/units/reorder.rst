@@ -32,7 +32,7 @@ Ports
    * - ``scrub_step``
      - 1
      - in
-     - pulse from the scrub scheduler, one word of every slot
+     - pulse from the scrub scheduler, one word of every slot, registered on entry
    * - ``scrub_wrap``
      - 1
      - out
@@ -86,7 +86,7 @@ Scrub
 
 The bank's walker visits word 0 to 511 of slot 0, then of slot 1, and so on to slot 23. It reads through the stitcher's port on cycles without ``rd_en`` and writes a corrected word back through the owning engine's port on a cycle without ``rb_we`` from that engine. Up to seven words are in flight, so the walker can use every free read cycle. The rules are those of the ECC RAM wrappers, and the protection primitives document gives them.
 
-A ``scrub_step`` asks for 24 words, one word of every slot as when each slot had its own walker, so a pass is 512 steps. Steps that the walker cannot serve yet are kept as credit, up to 86 steps. The register bus gives a step every 720 cycles (8 µs), so a pass takes 4.1 ms when the read port has room. A pass within the specification's 10 ms needs a step period of at most 900,000 / 512 = 1,757 cycles and one free read cycle per word.
+A ``scrub_step`` asks for 24 words, one word of every slot as when each slot had its own walker, so a pass is 512 steps. The step is registered in a one-bit delay line before it reaches the walker, so the walker's logic is not in series with the register bus in one cycle. Steps that the walker cannot serve yet are kept as credit, up to 86 steps. The register bus gives a step every 720 cycles (8 µs), so a pass takes 4.1 ms when the read port has room. A pass within the specification's 10 ms needs a step period of at most 900,000 / 512 = 1,757 cycles and one free read cycle per word.
 
 We derive the free read cycles from the stitcher's output. The transmitter takes at most 87.5 M words/s (40 bits at 140 MHz), and ``core_clk`` has 90 M cycles/s, so in 10 ms (900,000 cycles) the stitcher writes at most 875,000 words plus the 1,040 that its output FIFO and the transmitter FIFO hold. A chunk of ``r`` payload reads gives at least ``r - 0.5`` output words and costs one cycle for its chunk header. With ``N`` chunks in the window the read cycles are therefore at most 900,000 - ``N`` and at most 876,040 + 0.5 ``N``, so at least 15,970 cycles are free whatever ``N`` is. A pass needs 12,288. In the last eight words of each slot the walker reads one word at a time, which costs nothing while free cycles are seven or more cycles apart.
 
@@ -114,6 +114,9 @@ Protected state
    * - last double error slot and word
      - 14
      - ``tmr_reg``, next value formed once from the vote
+   * - scrub step
+     - 1
+     - ``tmr_reg`` delay line, voted
    * - walker: slot, word, owner, words in flight, step credit, decision flags
      - 41
      - ``tmr_reg``, next value formed once from the vote

@@ -5,6 +5,7 @@ The stitcher turns the engines' out-of-order results into the frame stream. It t
 
 The unit contains these parts:
 
+- a two-entry input stage on the order queue
 - completion capture, six encoders and a 24-entry completion table in an ``ecc_ram_1c``
 - a fetch stage that looks one chunk ahead in the order queue
 - the sequencer, which issues one piece a cycle and schedules the CRC steps
@@ -29,7 +30,7 @@ Ports
    * - ``oq_valid``, ``oq_ready``, ``oq_data``
      - 1, 1, 72
      - in, out, in
-     - order queue head, entry types as in the data path document
+     - order queue head, entry types as in the data path document. ``oq_ready`` comes from registers through one LUT and never depends on ``oq_valid``
    * - ``done_valid[e]``, ``done_slot[e]``, ``done_hdr[e]``, ``done_crc[e]``
      - 6 × (1, 2, 32, 32)
      - in
@@ -57,7 +58,7 @@ Ports
    * - ``scrub_step``, ``scrub_wrap``
      - 1
      - in, out
-     - scrub of the completion table and the output FIFO, pass of the table
+     - scrub of the completion table and the output FIFO, registered on entry, and pass of the table
    * - ``err_single``, ``err_double``, ``err_addr``
      - 1, 1, 9
      - out
@@ -74,19 +75,34 @@ Ports
 Normal operation
 ----------------
 
+Order queue input
+~~~~~~~~~~~~~~~~~
+
+The order queue enters through a stage of two entries, the head and a skid entry. The sequencer reads only the head and pops it, and nothing of the sequencer reaches ``oq_ready``, so the splitter's order queue head and the sequencer never share a cycle.
+
+- ``oq_ready`` is high while the skid entry is empty. An offered entry is then taken.
+- The head takes a new entry when it is empty or popped. It takes the skid entry if there is one, else the offered entry.
+- An entry taken while the head is full and not popped waits in the skid entry, and ``oq_ready`` falls in the next cycle.
+
+Entries therefore leave in the order they came, and the stage passes one entry a cycle while the sequencer pops every cycle, because a popped head is refilled straight from ``oq_data`` and the skid entry stays empty. An entry offered to an empty stage reaches the head one cycle after it is taken.
+
+The splitter builds its entries from its frame record and pointers, so an entry taken into the stage has left the splitter and the stage holds its only copy. An entry is 72 bits, of which a frame start uses 71 (bit 69 is in no entry), so it cannot carry the check bits of the data formats' (72,64) code. Both entries and their valid flags are triplicated instead (see Protected state).
+
+``oq_valid`` and ``oq_data`` meet one LUT in front of the stage's registers, because the stage's vote, its take decision and the head's held value are kept as nets. ``oq_ready`` is one LUT after the registers, the inverted vote of the skid flags gated with ``rst``. It is a module of its own (``stitcher_ready``), because synthesis otherwise builds it from the kept vote and a second LUT.
+
 Completions
 ~~~~~~~~~~~
 
-Each engine has a capture register. A ``done_valid`` pulse encodes ``{done_hdr, done_crc}`` as one codeword and loads it, so a record is protected from the cycle it arrives. An arbiter takes one capture register a cycle, lowest engine first, sets the slot's completion flag and registers the record, which is written into the completion table at address ``4e + done_slot`` in the next cycle. A fetch reads the table two cycles after the flag is set at the earliest, so it always finds the new record. All six engines may complete in one cycle, and the last of them is taken five cycles later.
+Each engine has a capture register. A ``done_valid`` pulse encodes ``{done_hdr, done_crc}`` as one codeword and loads it, so a record is protected from the cycle it arrives. The capture encoder forms every check bit and the parity bit as one XOR of record bits, so the parity bit does not wait for the check bits. The code is the one of the data formats document. An arbiter takes one capture register a cycle, lowest engine first, sets the slot's completion flag and registers the record, which is written into the completion table at address ``4e + done_slot`` in the next cycle. A fetch reads the table two cycles after the flag is set at the earliest, so it always finds the new record. All six engines may complete in one cycle, and the last of them is taken five cycles later.
 
 An engine must leave at least six cycles between two of its own ``done_valid`` pulses, or the second record overwrites the first before it is written. The engines take far longer than that to code a chunk.
 
 Release and fetch
 ~~~~~~~~~~~~~~~~~
 
-When the head of the order queue is a chunk entry whose slot has completed, the fetch stage reads the table and keeps the payload length as the next chunk, then pops the entry. The length is known before the current chunk ends, so the sequencer starts the next chunk header in the cycle after the current chunk's last word. A payload length above 32,768 bits, which only a damaged table word can give, is cut to 32,768.
+When the head of the input stage is a chunk entry whose slot has completed, the fetch stage reads the table and keeps the payload length as the next chunk, then pops the entry. The length is known before the current chunk ends, so the sequencer starts the next chunk header in the cycle after the current chunk's last word. A payload length above 32,768 bits, which only a damaged table word can give, is cut to 32,768.
 
-Frame start, missing chunk and frame end entries are taken straight from the head of the queue and popped when their pieces have been issued. A frame start waits until the previous frame has left the output FIFO.
+Frame start, missing chunk and frame end entries are taken straight from the head of the stage and popped when their pieces have been issued. A frame start waits until the previous frame has left the output FIFO.
 
 Pieces
 ~~~~~~
@@ -150,6 +166,8 @@ These figures were measured in the testbench with the output always ready and no
 
 A slot is freed eight cycles after its last payload piece is issued, the cycle in which that read returns, so the slot may be written again from the cycle after ``free_valid``. The last word's table read, which fetches the payload CRC, returns in the same cycle.
 
+The ports to the splitter and the reorder buffer come from registers through one voter. ``free_valid`` is a flag of the sequencer set when the free delay is at 2, a cycle before it reaches 1. The delay is reloaded only from 0, so the flag is exact. ``rd_en`` is a one-bit delay line loaded with each issued piece that reads a slot, beside the piece flags of stage P0.
+
 Output
 ~~~~~~
 
@@ -200,7 +218,7 @@ Transmitter flush
 Reset
 ~~~~~
 
-A ``core_clk`` reset clears every register of the unit, including the completion flags, the output FIFO pointers and the piece data and alignment registers. The data registers are cleared because the merge ORs in every piece, so a piece left from before the reset, or a random power-up value in simulation, would damage the first word after it. While ``rst`` is high ``oq_ready``, ``rd_en``, ``free_valid`` and ``tx_valid`` are low and completions are ignored. The order queue, the engines and the reorder buffer are reset with it, so the unit restarts at an order queue entry with an empty output word. The frame that was being sent is cut short, and the transmitter FIFO flushes jointly with this side.
+A ``core_clk`` reset clears every register of the unit, including the order queue stage, the completion flags, the output FIFO pointers and the piece data and alignment registers. The data registers are cleared because the merge ORs in every piece, so a piece left from before the reset, or a random power-up value in simulation, would damage the first word after it. While ``rst`` is high ``oq_ready``, ``rd_en``, ``free_valid`` and ``tx_valid`` are low and completions are ignored. ``oq_ready`` is high from the first cycle after the reset. The splitter, the engines and the reorder buffer are reset with the unit, and the entries held in the stage are lost with the splitter's records, so the unit restarts at a new order queue entry with an empty output word. The frame that was being sent is cut short, and the transmitter FIFO flushes jointly with this side.
 
 Protected state
 ---------------
@@ -213,8 +231,11 @@ Every register that steers the stream is a ``tmr_reg`` with ``VOTE`` 0 and one `
    * - Register
      - Bits
      - Next value
-   * - sequencer: job, part, fill, payload and CRC lengths, packet word, credit, slot, address, freed slot and wait, next chunk slot and length, fetch wait, frame, taken and drop flags, and the condition flags kept beside them
-     - 112
+   * - order queue stage: head and skid entries (71 bits each) and their valid flags
+     - 144
+     - from the vote
+   * - sequencer: job, part, fill, payload and CRC lengths, packet word, credit, slot, address, freed slot and wait, free flag, next chunk slot and length, fetch wait, frame, taken and drop flags, and the condition flags kept beside them
+     - 113
      - from the vote
    * - completions: six capture flags and slots, 24 completion flags
      - 42
@@ -225,6 +246,12 @@ Every register that steers the stream is a ``tmr_reg`` with ``VOTE`` 0 and one `
    * - piece flags (valid, word complete, table read) in P0 to P7
      - 24
      - from the vote
+   * - slot read request (``rd_en``)
+     - 1
+     - delay line, voted at the port
+   * - scrub step
+     - 1
+     - delay line, voted
    * - word complete in the three alignment stages, FIFO write
      - 4
      - from the vote
@@ -250,7 +277,7 @@ A word can stay in the output FIFO for as long as the transmitter holds ``tx_rea
 
 The LUT RAM holds no codeword until a word is first written, and random content would be reported as double errors. The walker therefore checks only words written since the reset. Every reset and every flush restarts the write pointer at word 0, so those words are always words 0 to ``written - 1``, and a 5-bit count that rises with each write at its own value and stops at 16 is enough. A word above the count is read and dropped like a disturbed one.
 
-Errors found by this walker leave on ``err_single`` and ``err_double`` with ``err_addr`` set to ``0x100`` plus the word. A result that meets a table report waits one cycle, and the walker waits for it.
+Errors found by this walker leave on ``err_single`` and ``err_double`` with ``err_addr`` set to ``0x100`` plus the word. A result that meets a table report waits one cycle, and the walker waits for it. The three outputs are registered once more before they leave the unit.
 
 A live word is read after at most 16 output loads, and every cycle without a load is free for the walker. So a word that stays longer than a pass is checked in that pass. An output word may leave with a single error that the walker has not yet reached, and the transmitter FIFO's reader corrects it.
 
@@ -272,6 +299,8 @@ Verification
      - 14 frames of random masks, lengths, scenes, flags and missing chunks, random completion order and output pauses
    * - ``burst``
      - all six engines completing in one cycle
+   * - ``queue_rate``
+     - a frame of 32 missing chunks from a splitter that offers an entry every cycle, with the output always ready. The order queue must take at least 32 entries in consecutive cycles
    * - ``double_error``
      - a double error in a payload word, a single error, a double error in the pad of a last word
    * - ``reset``
@@ -281,20 +310,20 @@ Verification
    * - ``flush_taken``, ``flush_held``, ``flush_first``
      - a flush right after the first word of frame 1 was taken (no drop), with that word held on ``tx_code`` (one drop), and with that word taken in the first flush cycle (no drop)
    * - ``upset``
-     - 200 single upsets in every triplicated register class, in the completion table and in a reorder slot, output unchanged
+     - 200 single upsets in every triplicated register class (the order queue stage, the slot read request and the scrub steps of the unit and of the reorder buffer included), in the completion table and in a reorder slot, output unchanged
    * - ``fifo_scrub``
      - an output pause with the FIFO full, one flipped bit in each of the 16 words, every word clean within 17 step periods and 16 single errors reported, then the stream unchanged
    * - ``power_up``
      - the ``random`` frames from three random power-up states (Verilator ``+verilator+rand+reset+2``), with every word as expected, no error report and no voter disagreement
    * - ``negative``
-     - a wrong CRC matrix, swapped trailer flags, voters removed, an output FIFO walker that never steps, a drop counted after a taken word, a walker that checks unwritten words, a damaged expected word and a missing vector file, each of which must make its test fail
+     - a wrong CRC matrix, swapped trailer flags, voters removed, an output FIFO walker that never steps, a drop counted after a taken word, a walker that checks unwritten words, a skid entry that is taken but never kept, an order queue that takes an entry only into an empty stage, a damaged expected word and a missing vector file, each of which must make its test fail
 
 Line coverage of ``stitcher_sequencer`` over these tests is 146 of 151 points. The branches never taken are the zero-length chunk, which no engine sends, and two defaults.
 
 Resources and timing
 --------------------
 
-The out-of-context figures are kept with the run records. The unit does not meet the requirements' budget of 3,800 LUTs. With the hierarchy of the main parts kept for counting (Yosys 0.69, ``synth_ecp5 -nowidelut``), the 4,144 LUT4 divide as follows.
+The out-of-context figures are kept with the run records. The unit does not meet the requirements' budget of 3,800 LUTs. With the hierarchy of the main parts kept for counting (Yosys 0.69, ``synth_ecp5 -nowidelut``), the 4,144 LUT4 of the unit without the order queue stage divide as follows. The stage and the registered ports added 687 LUT4 and 455 flip-flops in the out-of-context run, most of it the 144 triplicated bits of the stage with their voter, mismatch compare and selects.
 
 .. list-table::
    :header-rows: 1

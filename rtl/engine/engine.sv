@@ -103,6 +103,17 @@ module engine
     .q(in_use)
   );
 
+  // The register bus's step is registered on entry, so the walker's logic is not in
+  // series with the bus's crossing. A step comes every 8 us.
+  logic [2:0][0:0] step_copies;
+  logic            step;
+  logic            step_mismatch;
+
+  tmr_reg #(.W(1), .VOTE(1'b0)) step_state (
+    .clk(sram_clk), .rst(sram_rst), .d({3{cb_scrub_step}}), .q(step_copies), .mismatch(step_mismatch)
+  );
+  tmr_vote #(.W(1)) step_vote (.a(step_copies[0]), .b(step_copies[1]), .c(step_copies[2]), .y(step));
+
   tmr_reg #(.W(1)) scrub_hold (
     .clk(sram_clk), .rst(sram_rst), .d({3{in_use[scrub_address[9]]}}), .q(inhibit),
     .mismatch(inhibit_mismatch)
@@ -110,7 +121,7 @@ module engine
 
   ecc_ram_dc #(.DEPTH(1024)) chunk_buffer (
     .wclk(sram_clk), .wrst(sram_rst), .we(cb_we), .waddr(cb_addr), .wcode(cb_code),
-    .scrub_step(cb_scrub_step), .wb_inhibit(inhibit[0]), .scrub_addr(scrub_address),
+    .scrub_step(step), .wb_inhibit(inhibit[0]), .scrub_addr(scrub_address),
     .err_single(cb_err_single), .err_double(cb_err_double), .err_addr(cb_err_addr),
     .scrub_wrap(cb_scrub_wrap), .wmismatch(buffer_mismatch),
     .rclk(core_clk), .rrst(core_rst), .re(strobe.read_enable), .raddr(strobe.read_address),
@@ -222,17 +233,31 @@ module engine
     else if (strobe.crc_fix_byte) crc <= crc_back_byte;
     else if (strobe.crc_fix_bit)  crc <= crc_back_bit;
 
+  // COMPLETION RECORD
+  // The length and the ecc bit of the header are registered every cycle, so done_hdr
+  // leaves through a voter only. Both have settled a cycle before done_valid, the last
+  // to change being the ecc flag of a raw pass's last read, two cycles before.
+  logic [2:0][16:0] record_copies;
+  logic [16:0]      record;
+  logic             record_mismatch;
+
+  tmr_reg #(.W(17), .VOTE(1'b0)) done_record (
+    .clk(core_clk), .rst(core_rst), .d({3{header[30], header[15:0]}}), .q(record_copies),
+    .mismatch(record_mismatch)
+  );
+  tmr_vote #(.W(17)) record_vote (.a(record_copies[0]), .b(record_copies[1]), .c(record_copies[2]), .y(record));
+
   // PORTS
-  assign buf_free    = state.phase == PHASE_DONE;
+  assign buf_free    = state.done;
   assign buf_free_id = state.buffer;
-  assign done_valid  = state.phase == PHASE_DONE;
+  assign done_valid  = state.done;
   assign done_slot   = state.slot;
-  assign done_hdr    = header;
+  assign done_hdr    = {header[31], record[16], header[29:16], record[15:0]};
   assign done_crc    = crc;
   assign rb_we       = state.slot_write;
   assign rb_slot     = state.slot;
   assign rb_addr     = state.slot_address;
-  assign mismatch    = control_mismatch || read_mismatch;
-  assign cb_mismatch = buffer_mismatch || inhibit_mismatch;
+  assign mismatch    = control_mismatch || read_mismatch || record_mismatch;
+  assign cb_mismatch = buffer_mismatch || inhibit_mismatch || step_mismatch;
 
 endmodule

@@ -22,6 +22,10 @@ module engine_control
   logic [6:0]  fill_sum;
   logic        flush;
   logic        reading;
+  logic        take;
+  logic        starting;
+  (* keep *) logic       waiting;
+  (* keep *) logic [1:0] held_use;
   logic        unused_header;
 
   // The read side's last tick is 4m - 1 when coding and m - 1 in the raw pass,
@@ -29,7 +33,7 @@ module engine_control
   assign coding        = current.phase == PHASE_CODE;
   assign raw_pass      = current.phase == PHASE_RAW;
   assign last_tick     = coding ? {2'b00, current.header[8:0], 2'b11} : {4'b0000, current.header[8:0]};
-  assign start_ready   = current.running && !current.pending;
+  assign start_ready   = current.ready;
   assign fill_sum      = {1'b0, current.fill} + {1'b0, field_length};
   assign flush         = current.flush_event && current.fill != 6'd0;
   assign unused_header = ^{start_header[31], start_header[15:0]};
@@ -45,13 +49,15 @@ module engine_control
     // START INTAKE
     // A chunk starts only after its start has waited three cycles, so that the
     // scrub hold on its buffer has crossed into sram_clk before the first read.
+    // The waiting start's fields follow the offer while none waits, so start_valid reaches
+    // only the pending, ready and in-use flags.
     next.settle = current.pending ? current.settle + 2'(current.settle != 2'd3) : 2'd0;
-    if (start_valid && start_ready) begin
-      next.pending        = 1'b1;
+    if (start_ready) begin
       next.pending_buffer = start_buffer;
       next.pending_slot   = start_slot;
       next.pending_header = start_header[30:16];
     end
+    if (start_valid && start_ready) next.pending = 1'b1;
 
     // POSITION AND EVENTS
     // Events are decoded from the position for the following cycle, so the
@@ -115,7 +121,8 @@ module engine_control
     endcase
 
     // CHUNK START
-    if ((current.phase == PHASE_IDLE || current.phase == PHASE_DONE) && current.settle == 2'd3) begin
+    starting = (current.phase == PHASE_IDLE || current.phase == PHASE_DONE) && current.settle == 2'd3;
+    if (starting) begin
       next.phase        = PHASE_CODE;
       next.pending      = 1'b0;
       next.settle       = 2'd0;
@@ -133,10 +140,19 @@ module engine_control
       next.slot_address = '0;
     end
 
-    // BUFFERS IN USE
-    reading         = next.phase == PHASE_CODE || next.phase == PHASE_RAW;
-    next.in_use[0]  = (next.pending && !next.pending_buffer) || (reading && !next.buffer);
-    next.in_use[1]  = (next.pending && next.pending_buffer) || (reading && next.buffer);
+    // BUFFERS IN USE AND PORT FLAGS
+    // Kept from the next state, so start_ready, done_valid and buf_free leave through a
+    // voter only. The terms without the start handshake are kept as nets, so start_valid
+    // meets one LUT in front of these registers.
+    take             = start_valid && start_ready;
+    waiting          = current.pending && !starting;
+    reading          = next.phase == PHASE_CODE || next.phase == PHASE_RAW;
+    held_use[0]      = (waiting && !current.pending_buffer) || (reading && !next.buffer);
+    held_use[1]      = (waiting && current.pending_buffer) || (reading && next.buffer);
+    next.in_use[0]   = (take && !start_buffer) || held_use[0];
+    next.in_use[1]   = (take && start_buffer) || held_use[1];
+    next.ready       = !take && !waiting;
+    next.done        = next.phase == PHASE_DONE;
   end
 
 endmodule

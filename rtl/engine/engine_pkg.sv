@@ -32,8 +32,10 @@ package engine_pkg;
 
   typedef struct packed {
     phase_t      phase;
+    logic        done;          // phase is PHASE_DONE, for done_valid and buf_free
     logic        running;       // out of reset, starts may be taken
     logic        pending;       // start taken, waiting for the coder
+    logic        ready;         // running and nothing pending, for start_ready
     logic [1:0]  settle;        // cycles the start has waited, up to 3
     logic        pending_buffer;
     logic [1:0]  pending_slot;

@@ -79,8 +79,8 @@ module engine_strobe
                           state.option, state.word_done[1:0], state.out_write, state.slot_write,
                           state.slot_address, state.select_event, state.option_event, state.fill_event,
                           state.last_event, state.running, state.pending, state.settle, state.budget[16],
-                          state.in_use};
-  assign start_ready  = state.running && !state.pending;
+                          state.in_use, state.done};
+  assign start_ready  = state.ready;
   assign header       = {state.raw, state.header[14] | state.ecc, state.header[13:0],
                          state.raw ? {periods, 6'd0} : {periods, 6'd0} - state.budget[15:0]};
 

@@ -36,6 +36,17 @@ module reorder_buf
     $error("ecc_ram_bank reads in 7 cycles");
   end
 
+  // SCRUB STEP
+  // The register bus's step is registered on entry, so the walker's logic is not in series
+  // with the bus. A step comes every 8 us, so the cycle it loses is of no account.
+  logic [2:0][0:0] step_copies;
+  logic            step;
+  logic            step_mismatch;
+
+  tmr_reg #(.W(1), .VOTE(1'b0)) step_state (.clk, .rst, .d({3{scrub_step}}), .q(step_copies), .mismatch(step_mismatch));
+
+  tmr_vote #(.W(1)) step_vote (.a(step_copies[0]), .b(step_copies[1]), .c(step_copies[2]), .y(step));
+
   // SLOT BANK
   // A scrub step asks for one word of every slot, as the step period was set for 24 walkers.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -50,7 +61,7 @@ module reorder_buf
     .we(rb_we), .wslot(rb_slot), .waddr(rb_addr), .wcode(rb_code),
     .re(rd_en), .rslot(rd_slot), .raddr(rd_addr),
     .rvalid(rd_valid), .rcode(read_code), .rsingle(unused_single), .rdouble(rd_double),
-    .scrub_step, .err_single(found_single), .err_double, .err_slot(err_double_slot), .err_addr(err_double_addr),
+    .scrub_step(step), .err_single(found_single), .err_double, .err_slot(err_double_slot), .err_addr(err_double_addr),
     .scrub_wrap, .mismatch(bank_mismatch)
   );
 
@@ -78,7 +89,7 @@ module reorder_buf
 
   always_ff @(posedge clk or posedge rst)
     if (rst) mismatch <= 1'b0;
-    else     mismatch <= bank_mismatch || last_mismatch;
+    else     mismatch <= bank_mismatch || last_mismatch || step_mismatch;
 
 `ifdef FAULT_INJECT
   // UPSET HOOKS BY SLOT

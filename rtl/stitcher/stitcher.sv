@@ -10,7 +10,9 @@ module stitcher
   // ORDER QUEUE
   input  logic                      oq_valid,
   output logic                      oq_ready,
-  input  logic [71:0]               oq_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [71:0]               oq_data,      // bit 69 is in no entry
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ENGINE COMPLETIONS
   input  logic [ENGINES-1:0]        done_valid,
@@ -46,17 +48,30 @@ module stitcher
 
   localparam int PIPE_W = $bits(piece_flags_t) * (READ_LATENCY + 1);
 
+  if (FREE_WAIT < 2) begin : free_wait_check
+    $error("the free flag is set from a free delay of 2");
+  end
+
   // COMPLETION CAPTURE
-  // Each record is encoded as it arrives, so the capture registers hold codewords.
+  // Each record is encoded as it arrives, so the capture registers hold codewords. Every
+  // check bit and the parity bit is one XOR of record bits, so the parity bit does not
+  // wait for the check bits.
   logic [ENGINES-1:0][71:0] captured_code;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : capture
-    logic [71:0] code;
+    logic [63:0] record;
+    logic [7:0]  check;
 
-    secded_enc encoder (.data({done_hdr[engine], done_crc[engine]}), .code);
+    assign record = {done_hdr[engine], done_crc[engine]};
+
+    for (genvar row = 0; row < 8; row++) begin : code_bit
+      localparam logic [63:0] ROW = record_code_row(row);
+
+      assign check[row] = ^(record & ROW);
+    end
 
     always_ff @(posedge clk)
-      if (done_valid[engine]) captured_code[engine] <= code;
+      if (done_valid[engine]) captured_code[engine] <= {check, record};
   end
 
   // Every protected register of the unit is voted once, its next value is computed once
@@ -81,6 +96,18 @@ module stitcher
   tmr_vote #(.W($bits(completion_t))) completion_vote (
     .a(completion_copies[0]), .b(completion_copies[1]), .c(completion_copies[2]), .y(completion)
   );
+
+  // SCRUB STEP
+  // The register bus's step is registered on entry, so no walker logic is in series with
+  // the bus. A step comes every 8 us, so the cycle it loses is of no account.
+  logic [2:0][0:0] step_copies;
+  logic            step;
+  logic            step_mismatch;
+
+  tmr_reg #(.W(1), .VOTE(1'b0)) step_state (
+    .clk, .rst, .d({3{scrub_step}}), .q(step_copies), .mismatch(step_mismatch)
+  );
+  tmr_vote #(.W(1)) step_vote (.a(step_copies[0]), .b(step_copies[1]), .c(step_copies[2]), .y(step));
 
   // COMPLETION TABLE
   logic        table_we;
@@ -151,7 +178,7 @@ module stitcher
     .we(table_we), .waddr(table_waddr), .wcode(table_wcode),
     .re(table_re), .raddr(table_raddr),
     .rvalid(table_rvalid), .rcode(table_rcode), .rsingle(table_rsingle), .rdouble(table_rdouble),
-    .scrub_step, .err_single(table_err_single), .err_double(table_err_double), .err_addr(table_err_addr),
+    .scrub_step(step), .err_single(table_err_single), .err_double(table_err_double), .err_addr(table_err_addr),
     .scrub_wrap, .mismatch(table_mismatch)
   );
 
@@ -186,10 +213,52 @@ module stitcher
       if (pipe_flags[stage].valid) pipe_empty = 1'b0;
   end
 
+  // ORDER QUEUE STAGE
+  // A head and a skid entry, so the sequencer's pop never reaches the splitter in the same
+  // cycle. The entries are not codewords, so they are triplicated with the flags. The
+  // vote, the take and the head's held value are kept as nets, so oq_data and oq_valid
+  // meet one LUT in front of the registers.
+  order_stage_t [2:0]      order_copies;
+  (* keep *) order_stage_t order;
+  order_stage_t            order_next;
+  order_entry_t            offered;
+  (* keep *) order_entry_t head_kept;
+  (* keep *) logic         head_from_offer;
+  (* keep *) logic         order_take;
+  logic                    order_mismatch;
+
+  assign offered         = {oq_data[71:70], oq_data[68:0]};
+  assign order_take      = !order.head_valid || queue_pop;
+  assign head_kept       = order_take ? order.skid : order.head;
+  assign head_from_offer = order_take && !order.skid_valid;
+
+  // oq_valid needs no ready term, because oq_ready is the empty skid flag, low only in reset.
+  always_comb begin
+    order_next = order;
+    if (!order.skid_valid) order_next.skid = offered;
+    order_next.head       = head_from_offer ? offered : head_kept;
+    order_next.head_valid = !order_take || order.skid_valid || oq_valid;
+    order_next.skid_valid = (order.skid_valid || oq_valid) && !order_take;
+  end
+
+  tmr_reg #(.W($bits(order_stage_t)), .VOTE(1'b0)) order_state (
+    .clk, .rst, .d({3{order_next}}), .q(order_copies), .mismatch(order_mismatch)
+  );
+  tmr_vote #(.W($bits(order_stage_t))) order_vote (
+    .a(order_copies[0]), .b(order_copies[1]), .c(order_copies[2]), .y(order)
+  );
+
+  // The ready vote is a module of its own, because synthesis would otherwise take the kept
+  // vote of the same flags and gate it in a second LUT.
+  stitcher_ready ready_vote (
+    .rst, .skid_valid({order_copies[2].skid_valid, order_copies[1].skid_valid, order_copies[0].skid_valid}),
+    .ready(oq_ready)
+  );
+
   stitcher_sequencer sequencer_logic (
     .current      (sequencer),
-    .queue_valid  (oq_valid),
-    .queue_entry  (oq_data),
+    .queue_valid  (order.head_valid),
+    .queue_entry  ({order.head[70:69], 1'b0, order.head[68:0]}),
     .completed    (completion.completed),
     .table_length (table_rcode[47:32]),
     .table_busy   (pipe_flags[TABLE_STAGE - 1].table_read),
@@ -227,7 +296,6 @@ module stitcher
     .a(sequencer_copies[0]), .b(sequencer_copies[1]), .c(sequencer_copies[2]), .y(sequencer)
   );
 
-  assign oq_ready   = queue_pop && !rst;
   assign free_valid = free_now;
   assign free_slot  = free_slot_now;
 
@@ -260,13 +328,25 @@ module stitcher
     else     pipe_data <= {pipe_data[READ_LATENCY-1:0], issue_data};
 
   // READ REQUESTS
+  // rd_en is a delay line of the issued piece beside the P0 flags, so the reorder buffer
+  // sees a register through one voter.
+  logic [2:0][0:0] read_request_copies;
+  logic            read_request_mismatch;
+
+  tmr_reg #(.W(1), .VOTE(1'b0)) read_request_state (
+    .clk, .rst, .d({3{issue_flags.valid && issue_data.source == SOURCE_SLOT}}), .q(read_request_copies),
+    .mismatch(read_request_mismatch)
+  );
+  tmr_vote #(.W(1)) read_request_vote (
+    .a(read_request_copies[0]), .b(read_request_copies[1]), .c(read_request_copies[2]), .y(rd_en)
+  );
+
   // The fetch reads the table in the first cycle of its wait, so a piece that reads
   // the table from stage TABLE_STAGE in that cycle would collide. The sequencer
   // checks stage TABLE_STAGE - 1 before it starts a fetch.
   logic fetch_now;
 
   assign fetch_now   = sequencer.fetch_wait == FETCH_WAIT_W'(FETCH_WAIT);
-  assign rd_en       = pipe_flags[0].valid && pipe_data[0].source == SOURCE_SLOT;
   assign rd_slot     = pipe_data[0].slot;
   assign rd_addr     = pipe_data[0].address;
   assign table_re    = pipe_flags[TABLE_STAGE].table_read || fetch_now;
@@ -282,6 +362,7 @@ module stitcher
   flags_t [2:0]   frame_flags_copies;
   flags_t         frame_flags;
   logic [31:0]    top;
+  logic [31:0]    header_bits;
   logic [63:0]    keep;
   logic [63:0]    piece_word;
 
@@ -297,6 +378,12 @@ module stitcher
     if (at_data.trailer)
       top[31:26] = top[31:26] | {frame_flags.slot_ecc, frame_flags.gap, 3'b000, frame_flags.ecc};
 
+    // Only table and sequencer pieces carry a header step, so the CRC takes its bits from
+    // those two and the read data's select stays out of the CRC loop.
+    header_bits = at_data.source == SOURCE_TABLE ? table_rcode[63:32] : at_data.aux;
+    if (at_data.trailer)
+      header_bits[31:26] = header_bits[31:26] | {frame_flags.slot_ecc, frame_flags.gap, 3'b000, frame_flags.ecc};
+
     // Payload bits past the length are cleared, so a damaged pad never reaches the next record.
     keep = at_data.source == SOURCE_SLOT && at_data.tail != '0 ? ~({64{1'b1}} >> at_data.tail) : '1;
     piece_word = {top, at_data.source == SOURCE_SLOT ? rd_data[31:0] : 32'h0} & keep;
@@ -308,7 +395,7 @@ module stitcher
   logic        crc_mismatch;
 
   stitcher_crc crc_step (
-    .op(at_data.crc_op), .crc(crc), .header(top), .payload_crc(table_rcode[31:0]),
+    .op(at_data.crc_op), .crc(crc), .header(header_bits), .payload_crc(table_rcode[31:0]),
     .crc_next(crc_next_value)
   );
 
@@ -459,7 +546,7 @@ module stitcher
 
   always_comb begin
     fifo_scrub_next = fifo_scrub;
-    if (scrub_step) fifo_scrub_next.pending = 1'b1;
+    if (step) fifo_scrub_next.pending = 1'b1;
     if (fifo_write && 5'(output_state.write_pointer[3:0]) == fifo_scrub.written)
       fifo_scrub_next.written = fifo_scrub.written + 5'd1;
 
@@ -503,15 +590,24 @@ module stitcher
       report_valid  <= 1'b0;
     end
 
-  assign err_single = table_err_single || (report_valid && !table_report && report_single);
-  assign err_double = table_err_double || (report_valid && !table_report && !report_single);
-  assign err_addr   = table_report ? table_err_addr : {5'b10000, report_addr};
+  // The reports leave from registers, so the register bus's counters are not in series
+  // with the select.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      err_single <= 1'b0;
+      err_double <= 1'b0;
+      err_addr   <= '0;
+    end else begin
+      err_single <= table_err_single || (report_valid && !table_report && report_single);
+      err_double <= table_err_double || (report_valid && !table_report && !report_single);
+      err_addr   <= table_report ? table_err_addr : {5'b10000, report_addr};
+    end
 
   // MONITOR
   always_ff @(posedge clk or posedge rst)
     if (rst) mismatch <= 1'b0;
     else     mismatch <= completion_mismatch || write_mismatch || sequencer_mismatch || pipe_mismatch || late_mismatch
                          || crc_mismatch || flags_mismatch || output_mismatch || table_mismatch
-                         || fifo_scrub_mismatch;
+                         || fifo_scrub_mismatch || order_mismatch || read_request_mismatch || step_mismatch;
 
 endmodule

@@ -25,6 +25,31 @@ package stitcher_pkg;
   localparam int FETCH_WAIT_W = $clog2(FETCH_WAIT + 1);
   localparam int FREE_WAIT_W  = $clog2(FREE_WAIT + 1);
 
+  // CAPTURE ENCODER
+  // Row r < 7 selects the data bits of check bit r, and row 7 those of the parity bit,
+  // which are the data bits whose position has an even number of ones. Each bit of the
+  // codeword is then one XOR of data bits, and the parity bit is not built on the check bits.
+  function automatic logic [63:0] record_code_row(input int row);
+    logic [63:0] mask;
+    logic [6:0]  position;
+    for (int index = 0; index < 64; index++) begin
+      position    = secded_pkg::secded_position(index);
+      mask[index] = (row < 7) ? position[row] : !(^position);
+    end
+    return mask;
+  endfunction
+
+  // ORDER QUEUE STAGE
+  // Bit 69 is in no entry and is not kept.
+  typedef logic [70:0] order_entry_t;
+
+  typedef struct packed {
+    logic         head_valid;
+    logic         skid_valid;
+    order_entry_t head;
+    order_entry_t skid;
+  } order_stage_t;
+
   // PIECES
   typedef enum logic [1:0] {
     SOURCE_AUX,       // 32 bits from the sequencer, zero for pads
@@ -91,6 +116,7 @@ package stitcher_pkg;
     logic [4:0]  free_slot;
     logic [FREE_WAIT_W-1:0] free_wait;
     logic        free_idle;     // free_wait == 0
+    logic        free_now;      // free_wait == 1
     logic        next_valid;
     logic [4:0]  next_slot;
     logic [15:0] next_length;

@@ -73,14 +73,17 @@ module stitcher_sequencer
     queue_pop   = 1'b0;
     clear_valid = 1'b0;
     clear_slot  = current.next_slot;
-    free_valid  = current.free_wait == FREE_WAIT_W'(1);
+    free_valid  = current.free_now;
     free_slot   = current.free_slot;
     frame_drop  = 1'b0;
     crc_step    = CRC_HOLD;
 
     // FREE DELAY
+    // The delay is reloaded only in a cycle with free_idle, when it is 0, so a delay of 2
+    // always steps to 1 and the flag is exact a cycle ahead.
     if (current.free_wait != '0) next.free_wait = current.free_wait - FREE_WAIT_W'(1);
     next.free_idle = current.free_wait <= FREE_WAIT_W'(1);
+    next.free_now  = current.free_wait == FREE_WAIT_W'(2);
 
     // CRC STEPS
     if (current.crc_left[15:8] != '0) begin

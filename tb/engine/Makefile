@@ -45,6 +45,21 @@ define mutant
 	@echo "caught: $(1)"
 endef
 
+# The same for a fault that only the upset run can show.
+define fault_mutant
+	mkdir -p $(MUTANT)/$(1)
+	sed $(2) $(ROOT)/rtl/engine/$(3) > $(MUTANT)/$(1)/$(3)
+	! cmp -s $(ROOT)/rtl/engine/$(3) $(MUTANT)/$(1)/$(3)
+	verilator $(VFLAGS) -DFAULT_INJECT --Mdir $(MUTANT)/$(1) $(filter-out %/$(3),$(RTL)) $(MUTANT)/$(1)/$(3) $(MODELS) \
+	  engine_tb.sv --top-module engine_tb > $(MUTANT)/$(1)/build.log 2>&1
+	! $(MUTANT)/$(1)/Vengine_tb +vectors=$(VECTORS) > $(MUTANT)/$(1)/run.log 2>&1
+	grep -q "$(4)" $(MUTANT)/$(1)/run.log
+	@echo "caught: $(1)"
+endef
+
+# A comma would split the call arguments, so this edit sits in a variable.
+EDIT_RECORD := "s/.b(record_copies\[1\]), .c(record_copies\[2\])/.b(record_copies[0]), .c(record_copies[0])/"
+
 negative: $(BUILD)/sim/Vengine_tb $(BUILD)/fault/Vengine_tb $(VECTORS)
 	mkdir -p $(MUTANT)
 	python3 -c "import sys; lines = open(sys.argv[1]).read().split('\n'); \
@@ -60,6 +75,7 @@ negative: $(BUILD)/sim/Vengine_tb $(BUILD)/fault/Vengine_tb $(VECTORS)
 	$(call mutant,lane_order,"s/read_code\[63:48\]};/read_code[15:0]};/",engine.sv,expected)
 	$(call mutant,no_inhibit,"s/.wb_inhibit(inhibit\[0\])/.wb_inhibit(1'b0)/",engine.sv,buffer in use)
 	$(call mutant,crc_tail,"s/6'd0 - state.fill/6'd0/",engine_strobe.sv,crc)
+	$(call fault_mutant,record_unvoted,$(EDIT_RECORD),engine.sv,header)
 	@echo "PASS every planted fault caught"
 
 clean:

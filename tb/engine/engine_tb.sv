@@ -426,6 +426,37 @@ module engine_tb;
       end
     end
   end
+
+  // The completion record is rewritten every cycle and read only with done_valid, so its
+  // upsets are made in the cycle before, with last_event, and land on the edge into the
+  // done cycle.
+  localparam int RECORD_BITS = 17;
+  int record_upsets = 0;
+
+  always @(negedge core_clk)
+    if (upsets_on && !core_rst && dut.state.last_event) begin
+      int bit_index;
+      int copy;
+      bit_index = record_upsets % RECORD_BITS;
+      copy      = $urandom_range(2);
+      if (copy == 0 || $test$plusargs("double_upset")) dut.done_record.core.tmr_copy0.upset(bit_index);
+      if (copy == 1 || $test$plusargs("double_upset")) dut.done_record.core.tmr_copy1.upset(bit_index);
+      if (copy == 2)                                    dut.done_record.core.tmr_copy2.upset(bit_index);
+      record_upsets++;
+    end
+
+  // The scrub step register of the write side takes an upset now and then as well.
+  int step_upsets = 0;
+
+  always @(negedge sram_clk)
+    if (upsets_on && !sram_rst && $urandom_range(996) == 0) begin
+      int copy;
+      copy = $urandom_range(2);
+      if (copy == 0)      dut.step_state.core.tmr_copy0.upset(0);
+      else if (copy == 1) dut.step_state.core.tmr_copy1.upset(0);
+      else                dut.step_state.core.tmr_copy2.upset(0);
+      step_upsets++;
+    end
 `endif
 
   // SEQUENCE
@@ -450,8 +481,12 @@ module engine_tb;
     run_cases(0, case_count - 1, 1'b1);
     upsets_on = 1'b0;
     if (upsets < CONTROL_BITS) fail($sformatf("only %0d upsets for %0d bits", upsets, CONTROL_BITS));
+    if (record_upsets < RECORD_BITS)
+      fail($sformatf("only %0d completion record upsets for %0d bits", record_upsets, RECORD_BITS));
+    if (step_upsets == 0) fail("no scrub step upset");
     if (!mismatch_seen) fail("no voter mismatch seen for the injected upsets");
-    $display("%0d upsets in the control state, every chunk exact", upsets);
+    $display("%0d upsets in the control state, %0d in the completion record and %0d in the scrub step, every chunk exact",
+             upsets, record_upsets, step_upsets);
 `else
     $display("-- back to back, no stalls");
     check_rate = 1'b1;

@@ -6,12 +6,12 @@ MODELS := $(ROOT)/tb/common/models/DP16KD.sv
 SLANG  := --best-effort-hierarchy --blackboxed-module DP16KD
 RTL    := $(ROOT)/rtl/reorder/reorder_pkg.sv $(ROOT)/rtl/reorder/reorder_buf.sv \
           $(addprefix $(ROOT)/rtl/stitcher/, stitcher_pkg.sv stitcher_sequencer.sv stitcher_completion.sv \
-          stitcher_output.sv stitcher_crc.sv stitcher_align.sv stitcher_repair.sv stitcher.sv)
+          stitcher_output.sv stitcher_crc.sv stitcher_align.sv stitcher_repair.sv stitcher_ready.sv stitcher.sv)
 VFLAGS := --binary --timing -j 2 -Wno-fatal --assert
 PYTHON ?= python3
 
-SCENARIOS := dr8_one_chunk dr8_short_last dr8_all_raw double_error random burst reset flush flush_taken flush_held \
-             flush_first upset fifo_scrub power_up
+SCENARIOS := dr8_one_chunk dr8_short_last dr8_all_raw double_error random burst queue_rate reset flush flush_taken \
+             flush_held flush_first upset fifo_scrub power_up
 
 .PHONY: ooc test lint crc $(SCENARIOS) negative clean
 
@@ -29,7 +29,7 @@ $(BUILD)/tb_fi/Vtb_stitcher: tb_stitcher.sv $(MODELS) $(COMMON) $(RTL)
 	verilator $(VFLAGS) -DFAULT_INJECT -Mdir $(BUILD)/tb_fi $(MODELS) $(COMMON) $(RTL) tb_stitcher.sv --top-module tb_stitcher
 
 $(BUILD)/crc/Vtb_crc: tb_crc.sv $(RTL)
-	verilator $(VFLAGS) -Mdir $(BUILD)/crc $(ROOT)/rtl/reorder/reorder_pkg.sv \
+	verilator $(VFLAGS) -Mdir $(BUILD)/crc $(ROOT)/rtl/common/secded_pkg.sv $(ROOT)/rtl/reorder/reorder_pkg.sv \
 	  $(addprefix $(ROOT)/rtl/stitcher/, stitcher_pkg.sv stitcher_crc.sv) tb_crc.sv --top-module tb_crc
 
 $(BUILD)/vectors/%/expect.txt: gen_vectors.py
@@ -43,6 +43,11 @@ dr8_one_chunk dr8_short_last dr8_all_raw double_error random: %: $(BUILD)/tb/Vtb
 
 burst: $(BUILD)/tb/Vtb_stitcher $(BUILD)/vectors/burst/expect.txt
 	$(BUILD)/tb/Vtb_stitcher +vectors=$(BUILD)/vectors/burst +seed=4 +sync=100 +queue=32 +all_six
+
+# A steady splitter and an output that is always ready, so the 32 missing chunks of frame 0
+# are popped one a cycle and the order queue must keep up.
+queue_rate: $(BUILD)/tb/Vtb_stitcher $(BUILD)/vectors/queue_rate/expect.txt
+	$(BUILD)/tb/Vtb_stitcher +vectors=$(BUILD)/vectors/queue_rate +seed=3 +steady +ready=100 +min_run=32
 
 reset: $(BUILD)/tb/Vtb_stitcher $(BUILD)/vectors/reset/expect.txt
 	$(BUILD)/tb/Vtb_stitcher +vectors=$(BUILD)/vectors/reset +seed=5 +reset_at=9000
@@ -116,22 +121,28 @@ define mutant
 	  echo "FAIL mutant $(1) was not caught"; exit 1; else echo "mutant $(1) caught"; fi
 endef
 
-# Commas would split the call arguments, so the edits sit in variables.
+# Commas would split the call arguments, so the edits sit in variables. The half-rate
+# queue takes an entry only into an empty stage, which is correct but slow, so only the
+# rate check can catch it.
 EDIT_CRC     := 's/crc_power(4)/crc_power(5)/'
 EDIT_TRAILER := 's/{frame_flags.slot_ecc, frame_flags.gap,/{frame_flags.gap, frame_flags.slot_ecc,/'
 EDIT_VOTE    := 's/\.b(\([a-z_]*\)_copies\[1\]), \.c(\1_copies\[2\])/.b(\1_copies[0]), .c(\1_copies[0])/'
-EDIT_WALKER  := 's/if (scrub_step) fifo_scrub_next.pending/if (scrub_step \&\& !scrub_step) fifo_scrub_next.pending/'
+EDIT_WALKER  := 's/if (step) fifo_scrub_next.pending/if (step \&\& !step) fifo_scrub_next.pending/'
 EDIT_TAKEN   := 's/ && !current.taken && !output_taken)/)/'
 EDIT_WRITTEN := 's/scrub_hit || scrub_unwritten;/scrub_hit;/'
+EDIT_SKID    := 's/(order.skid_valid || oq_valid) && !order_take/order.skid_valid \&\& !order_take/'
+EDIT_RATE    := 's/.skid_valid({order_copies\[2\].skid_valid, order_copies\[1\].skid_valid, order_copies\[0\].skid_valid})/.skid_valid({3{order.head_valid || order.skid_valid}})/; s/order.skid_valid || oq_valid/order.skid_valid || (oq_valid \&\& !order.head_valid)/g'
 
 negative: $(BUILD)/tb/Vtb_stitcher $(BUILD)/vectors/double_error/expect.txt $(BUILD)/vectors/upset/expect.txt \
-          $(BUILD)/vectors/random/expect.txt $(BUILD)/vectors/flush/expect.txt
+          $(BUILD)/vectors/random/expect.txt $(BUILD)/vectors/flush/expect.txt $(BUILD)/vectors/queue_rate/expect.txt
 	$(call mutant,crc_matrix,stitcher_crc.sv,$(EDIT_CRC),,tb_crc.sv,tb_crc,)
 	$(call mutant,trailer_flags,stitcher.sv,$(EDIT_TRAILER),,tb_stitcher.sv,tb_stitcher,+vectors=$(BUILD)/vectors/double_error +seed=3)
 	$(call mutant,no_vote,stitcher.sv,$(EDIT_VOTE),-DFAULT_INJECT,tb_stitcher.sv,tb_stitcher,+vectors=$(BUILD)/vectors/upset +seed=9 +upsets=200)
 	$(call mutant,fifo_unscrubbed,stitcher.sv,$(EDIT_WALKER),-DFAULT_INJECT,tb_stitcher.sv,tb_stitcher,+vectors=$(BUILD)/vectors/random +seed=11 +fifo_upsets=3000)
 	$(call mutant,drop_after_take,stitcher_sequencer.sv,$(EDIT_TAKEN),,tb_stitcher.sv,tb_stitcher,+vectors=$(BUILD)/vectors/flush +seed=7 +flush_word=1)
 	$(call mutant,walker_unwritten,stitcher.sv,$(EDIT_WRITTEN),,tb_stitcher.sv,tb_stitcher,+vectors=$(BUILD)/vectors/random +seed=3 +verilator+rand+reset+2 +verilator+seed+2)
+	$(call mutant,skid_lost,stitcher.sv,$(EDIT_SKID),,tb_stitcher.sv,tb_stitcher,+vectors=$(BUILD)/vectors/random +seed=3)
+	$(call mutant,half_rate_queue,stitcher.sv,$(EDIT_RATE),,tb_stitcher.sv,tb_stitcher,+vectors=$(BUILD)/vectors/queue_rate +seed=3 +steady +ready=100 +min_run=32)
 	rm -rf $(MUTANTS)/bad_vectors && mkdir -p $(MUTANTS)/bad_vectors
 	cp $(BUILD)/vectors/double_error/input.txt $(MUTANTS)/bad_vectors/
 	sed '5s/^\(.\)./\1f/' $(BUILD)/vectors/double_error/expect.txt > $(MUTANTS)/bad_vectors/expect.txt

@@ -111,6 +111,12 @@ def scenario(name, rng):
         # Short coded chunks on four links, so all six engines finish inside one wait.
         return [frame_spec(rng, sequence, mask=0b1111, periods=3072, kind="dark", missing=False, flags={})
                 for sequence in range(2)]
+    if name == "queue_rate":
+        # 32 missing chunks, each popped in one cycle, so the order queue must deliver one
+        # entry a cycle, then a frame of real chunks.
+        return [frame_spec(rng, 0, mask=0b1111, periods=4096, kind="dark",
+                           flags={index: {"missing": True} for index in range(32)}),
+                frame_spec(rng, 1, mask=0b0011, periods=700, kind="terrain", missing=False, flags={})]
     if name in ("random", "reset", "flush", "upset"):
         count = {"random": 14, "reset": 8, "flush": 8, "upset": 6}[name]
         return [frame_spec(rng, sequence) for sequence in range(count)]

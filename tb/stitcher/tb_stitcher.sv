@@ -21,6 +21,8 @@ module tb_stitcher;
   int          timeout       = 2000000;
   int          queue_depth   = 16;
   int          fifo_test_at  = 0;
+  int          min_run       = 0;
+  bit          steady        = 1'b0;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -213,7 +215,7 @@ module tb_stitcher;
     int     local_slot;
 
     if (split_frame >= frames.size() || order_queue.size() >= queue_depth) return;
-    if ($urandom_range(99) < 20) return;
+    if (!steady && $urandom_range(99) < 20) return;
     frame = frames[split_frame];
 
     if (split_phase == 0) begin
@@ -419,7 +421,7 @@ module tb_stitcher;
 `ifdef FAULT_INJECT
     int which;
     int copy;
-    which = $urandom_range(10);
+    which = $urandom_range(14);
     copy  = $urandom_range(2);
     unique case (which)
       0: if (copy == 0) dut.sequencer_state.core.tmr_copy0.upset($urandom_range($bits(stitcher_pkg::sequencer_t) - 1));
@@ -448,6 +450,18 @@ module tb_stitcher;
           else if (copy == 1) dut.write_state.core.tmr_copy1.upset($urandom_range(5));
           else dut.write_state.core.tmr_copy2.upset($urandom_range(5));
       8: rob.slots[0].ram.upset($urandom_range(511), $urandom_range(71));
+      11: if (copy == 0) dut.order_state.core.tmr_copy0.upset($urandom_range($bits(stitcher_pkg::order_stage_t) - 1));
+          else if (copy == 1) dut.order_state.core.tmr_copy1.upset($urandom_range($bits(stitcher_pkg::order_stage_t) - 1));
+          else dut.order_state.core.tmr_copy2.upset($urandom_range($bits(stitcher_pkg::order_stage_t) - 1));
+      12: if (copy == 0) dut.read_request_state.core.tmr_copy0.upset(0);
+          else if (copy == 1) dut.read_request_state.core.tmr_copy1.upset(0);
+          else dut.read_request_state.core.tmr_copy2.upset(0);
+      13: if (copy == 0) dut.step_state.core.tmr_copy0.upset(0);
+          else if (copy == 1) dut.step_state.core.tmr_copy1.upset(0);
+          else dut.step_state.core.tmr_copy2.upset(0);
+      14: if (copy == 0) rob.step_state.core.tmr_copy0.upset(0);
+          else if (copy == 1) rob.step_state.core.tmr_copy1.upset(0);
+          else rob.step_state.core.tmr_copy2.upset(0);
       default: if (copy == 0) rob.last_double_state.core.tmr_copy0.upset($urandom_range(13));
          else if (copy == 1) rob.last_double_state.core.tmr_copy1.upset($urandom_range(13));
          else rob.last_double_state.core.tmr_copy2.upset($urandom_range(13));
@@ -543,6 +557,8 @@ module tb_stitcher;
   int reset_left = 8;
   int flush_left = 0;
   int upsets_done = 0;
+  int transfer_run = 0;
+  int longest_run = 0;
 
   always @(posedge clk) begin
     // RESET
@@ -576,7 +592,14 @@ module tb_stitcher;
       resync = 1'b1;
     end else begin
       // ORDER QUEUE
-      if (oq_valid && oq_ready) void'(order_queue.pop_front());
+      // The longest run of entries taken in consecutive cycles shows the stage's rate.
+      if (oq_valid && oq_ready) begin
+        void'(order_queue.pop_front());
+        transfer_run++;
+        if (transfer_run > longest_run) longest_run = transfer_run;
+      end else begin
+        transfer_run = 0;
+      end
       split_step();
 
       // FREED SLOTS
@@ -664,6 +687,9 @@ module tb_stitcher;
              frames_whole, frames_lost, frames_cut, drops, words_seen, crc_checked);
     $display("cycles with simultaneous completions %0d (at most %0d), slot double errors %0d, stitcher double errors %0d, single errors %0d, mismatches %0d",
              simultaneous, most_at_once, double_seen, stitcher_doubles, single_seen, mismatch_seen);
+    $display("longest run of order entries taken in consecutive cycles %0d", longest_run);
+    if (longest_run < min_run)
+      fail($sformatf("the order queue took at most %0d entries back to back, %0d required", longest_run, min_run));
     if ($test$plusargs("all_six") && most_at_once != ENGINES) fail("the six engines never completed together");
 
     // A frame of which the transmitter took a word is its to count, so the stitcher
@@ -703,6 +729,8 @@ module tb_stitcher;
     void'($value$plusargs("timeout=%d", timeout));
     void'($value$plusargs("queue=%d", queue_depth));
     void'($value$plusargs("fifo_upsets=%d", fifo_test_at));
+    void'($value$plusargs("min_run=%d", min_run));
+    steady = $test$plusargs("steady");
     void'($urandom(seed));
 
     // Set here as well, because a run from a random power-up state starts every

@@ -81,6 +81,41 @@ The ``sram_clk`` figures moved with the chunk buffer's own code, which changed b
 
 For comparison, the final RTL through ``scripts/ooc.sh`` gives 161.9 MHz in ``core_clk``, 196.6 MHz in ``sram_clk`` (fail) and 2,841 LUT positions, and the netlist check then fails (``control_state`` copies of 21, 0 and 42 flip-flops against 112). Its figures must not be used for triplicated units.
 
+Registered port flags
+---------------------
+
+The start and completion ports carried logic of the engine in series with the splitter's and the stitcher's in one cycle: ``start_ready``, ``done_valid`` and ``buf_free`` were decoded from the voted state (two LUT levels), ``done_hdr`` came through the length adder and subtractor (four), and ``start_valid`` met three LUT levels in front of the control registers. The control now keeps ``ready`` and ``done`` as flags computed from its next value, the length and ``ecc`` bits of ``done_hdr`` are a 17-bit delay line (``done_record``), the waiting start's fields follow the offer while none waits, and ``cb_scrub_step`` is registered on entry. Every one of these ports is now one LUT level from the engine's registers or to them, by ``runs/ooc/stitcher/port_depth.py`` on the synthesized netlist.
+
+Both columns are ``run.sh`` on this checkout, before and after the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``core_clk``, seeds 1 and 2 (MHz)
+     - ``sram_clk``, seeds 1 and 2 (MHz)
+     - ``TRELLIS_COMB``
+     - ``TRELLIS_FF``
+   * - before
+     - 134.35, 140.10
+     - 219.93, 212.00
+     - 4,292
+     - 2,532
+   * - after
+     - 135.46, 130.12
+     - 216.22, 202.31
+     - 4,358
+     - 2,594
+
+::
+
+  Info: Max frequency for clock 'core_clk': 130.12 MHz (PASS at 120.00 MHz)
+  Info: Max frequency for clock 'sram_clk': 202.31 MHz (PASS at 200.00 MHz)
+  17 triplicated registers, 2594 flip-flops in .../seed2/placed.json
+  PASS every triplicated register has three separate copies
+
+The worst ``core_clk`` path of the change is the control's own next state on both seeds (7.38 and 7.68 ns, about 75% routing). Before, it was the scan step. Seed 2 lost 10 MHz and keeps 8% over the 120 MHz target. Only seeds 1 and 2 were run.
+
 Not checked
 -----------
 

@@ -149,3 +149,102 @@ The unit still misses the requirements' budget of 3,800 LUTs by about 650 LUT po
 Seeds 2 and 3 of 7c, with the same script and settings, give 133.19 and 132.03 MHz with the same resource counts.
 
 Not run: seeds 2 and 3 of 7b and the whole-design synthesis. Hold was not checked, as before. After 7c one continuation line of ``stitcher.sv`` was re-indented, which changes no logic.
+
+Order queue stage and registered ports
+--------------------------------------
+
+In the last whole-design run without the floorplan the worst ``core_clk`` path on three of four seeds (13.4 to 15.6 ns against 11.1) ran from the splitter's scheduler state through ``order_valid`` into the sequencer, back out as ``oq_ready`` (``queue_pop && !rst``) and into the scheduler's next state. One cycle spanned both units and the die between them. Out of context the ports are not timed, so this run cannot show that path. It shows what the fix costs inside the unit.
+
+The fix takes the order queue through a stage of two entries, the head and a skid entry. ``oq_ready`` is the inverted vote of the skid flags gated with ``rst``, and the sequencer reads the head. The entries are not codewords, because a frame start uses 71 of the 72 bits, so both entries are triplicated with their flags (144 bits, next value from one vote). The same pass registered the other ports that carried logic of the unit to a neighbour or from one into the unit's next state: ``free_valid`` (a flag set a cycle ahead), ``rd_en`` (a one-bit delay line beside the P0 flags), ``scrub_step`` (registered on entry) and the three error outputs. The capture encoder now forms each check bit and the parity bit as one XOR of record bits.
+
+Runs 8a to 8d were made with ``scripts/ooc.sh`` as the top Makefile's ``ooc`` target calls it (stitcher, ``clk=120``, the whole RTL file list and ``SYNTHESIS``), each seed in its own folder under ``build/``, three seeds side by side.
+
+- 8a. The RTL of the checkout before the change.
+- 8b. The stage, ``free_valid``, ``rd_en`` and the scrub step registered, and the balanced capture encoder.
+- 8c. 8b with the CRC's header bits taken from the table or the sequencer only. Seed 1 of 8b failed on the data stage's path from the piece source through the 64-bit piece select into the CRC step. No piece from the reorder buffer or the CRC register carries a header step, so the read data's select is not needed there::
+
+    Info:   clk-to-q  0.40  0.40 Source rd_valid_LUT4_C_D_LUT4_Z_D_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  8.40 Source crc_state.core.tmr_copy0.q_TRELLIS_FF_Q_1.M
+    Info: 1.84 ns logic, 6.56 ns routing
+    ERROR: Max frequency for clock 'clk': 119.12 MHz (FAIL at 120.00 MHz)
+
+- 8d. 8c with ``err_single``, ``err_double`` and ``err_addr`` registered once more. This is the RTL of the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fmax, seeds 1, 2, 3 (MHz)
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - Yosys LUT4, CCU2C, DPR16X4
+   * - 8a
+     - 130.14, 136.65, 130.09
+     - 4,522
+     - 2,737
+     - 4,224, 62, 18
+   * - 8b
+     - 119.12 FAIL, 132.78, 135.39
+     - 5,179
+     - 3,181
+     -
+   * - 8c
+     - 132.29, 128.39, 136.04
+     - 5,210
+     - 3,181
+     -
+   * - 8d
+     - 136.74, 135.26, 135.10
+     - 5,209
+     - 3,192
+     - 4,911, 62, 18
+
+::
+
+  Info: Max frequency for clock 'clk': 136.74 MHz (PASS at 120.00 MHz)
+  Info: Max frequency for clock 'clk': 135.26 MHz (PASS at 120.00 MHz)
+  Info: Max frequency for clock 'clk': 135.10 MHz (PASS at 120.00 MHz)
+
+The worst path of 8d on all three seeds runs from the sequencer state into the output FIFO walker (7.31 to 7.40 ns, 77% routing). In 8a it ran from the completion flags into the table write request on seed 1, from the data stage into the CRC register on seed 2 and from the output pointers through the FIFO read into the walker's word on seed 3.
+
+The netlist check of 8d against the elaborated design (``scripts/check_tmr_netlist.py --expect-cells DP16KD=2``) gives ``22 triplicated registers, 3192 flip-flops`` and ``PASS every triplicated register has three separate copies``, the order stage with 144 flip-flops in each copy.
+
+The port depths below are LUT levels in the ``synth_ecp5`` netlist of seed 1, a carry chain counted as one level, from ``python3 runs/ooc/stitcher/port_depth.py <netlist> stitcher``. The script flattens the netlist, kept copies included, and walks from each input port to the registers and from the registers to each output port. On a small test module it reports two levels for an eight-input XOR of registers and one for a port ANDed into a register, and it stops with an error on a netlist it cannot read, a missing top module or an unmapped netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - 8a
+     - 8d
+   * - ``oq_ready`` from registers
+     - 6
+     - 1
+   * - ``oq_valid``, ``oq_data`` to ``oq_ready``, combinational
+     - 4, 3
+     - none
+   * - ``oq_valid``, ``oq_data`` to registers
+     - 6, 7
+     - 1, 1
+   * - ``free_valid`` from registers
+     - 3
+     - 1
+   * - ``rd_en`` from registers
+     - 2
+     - 1
+   * - ``scrub_step`` to registers
+     - 4
+     - 0
+   * - ``err_addr`` from registers
+     - 2
+     - 0
+   * - ``done_hdr`` to registers
+     - 8
+     - 6
+   * - ``rd_data`` to registers
+     - 8
+     - 4
+
+The stage and the registered ports cost 687 LUT4 and 455 flip-flops. Most of it is the stage: 432 flip-flops, a voter and a mismatch compare for each of its 144 bits, and the head and skid selects. The unit's LUTs are now further above the requirements' budget of 3,800.
+
+Not run or not checked: the whole-design place and route, which alone can show the path between the units, and hold (nextpnr-ecp5 0.11 writes no hold figures). Ports are not timed out of context. ``done_hdr`` still meets six LUT levels in the capture encoders, because synthesis does not keep the XOR trees balanced. The engine now drives it from a register through one voter.
