@@ -224,10 +224,10 @@ Two patterns save the voters and logic copies where they buy nothing.
      - core-domain registers
      - next value from one vote
    * - ``tx_status``, ``tx_framer``
-     - status counters, pulses, previous samples, frame accounting
+     - pulses, previous samples, frame accounting
      - next value from one vote
 
-A register built with the next value from one vote keeps three stored copies in their own sub-boxes, so an upset in any one copy is outvoted on the next edge. A transient in its single voter or logic cone at a clock edge is not masked. The units above use it because their next-state logic is several times larger than the register.
+A register built with the next value from one vote keeps three stored copies in their own bands, so an upset in any one copy is outvoted on the next edge. A transient in its single voter or logic cone at a clock edge is not masked. The units above use it because their next-state logic is several times larger than the register. A counter whose next value comes from one adder is the exception. The packer puts the carry chain in one slice with the flip-flops of whichever copy it meets first, bit by bit, so the copies of one counter end up in one band. The transmitter's status counters therefore form their next value in each copy from its own vote.
 
 What is not triplicated
 ~~~~~~~~~~~~~~~~~~~~~~~

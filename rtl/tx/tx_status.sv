@@ -104,45 +104,49 @@ module tx_status #(
   tmr_vote #(.W(SW)) previous_vote (.a(previous_q[0]), .b(previous_q[1]), .c(previous_q[2]), .y(previous));
 
   // COUNTERS
-  // The counters run free and wrap, and the host takes differences. Their next value
-  // is formed once from the vote and loaded into all three copies, which costs one
-  // adder instead of three.
+  // The counters run free and wrap, and the host takes differences. Each copy forms
+  // its next value from its own vote. One shared adder would feed all three copies
+  // from one carry chain, and the packer then pairs the chain with flip-flops of more
+  // than one copy, which the floorplan cannot keep apart.
   localparam int CW = 3 * PACKET_W + 2 * ERROR_W;
 
-  logic [2:0][CW-1:0] count_q;
-  logic [CW-1:0]      count, count_next;
+  logic [2:0][CW-1:0] count_q, count_next;
+  logic [CW-1:0]      count;
   logic [2:0][3:0]    pulse_q;
   logic [3:0]         pulse, pulse_next;
   logic [1:0]         count_mismatch;
 
-  tmr_reg #(.W(CW), .VOTE(1'b0)) counters (
-    .clk(core_clk), .rst(core_rst), .d({3{count_next}}), .q(count_q), .mismatch(count_mismatch[0])
+  tmr_reg #(.W(CW)) counters (
+    .clk(core_clk), .rst(core_rst), .d(count_next), .q(count_q), .mismatch(count_mismatch[0])
   );
   tmr_reg #(.W(4), .VOTE(1'b0)) pulses (
     .clk(core_clk), .rst(core_rst), .d({3{pulse_next}}), .q(pulse_q), .mismatch(count_mismatch[1])
   );
 
-  tmr_vote #(.W(CW)) count_vote (.a(count_q[0]), .b(count_q[1]), .c(count_q[2]), .y(count));
+  assign count = count_q[0];
   tmr_vote #(.W(4))  pulse_vote (.a(pulse_q[0]), .b(pulse_q[1]), .c(pulse_q[2]), .y(pulse));
 
   logic [4:0]          toggled;
   logic [1:0]          single_step, double_step;
   logic                mismatch_step;
-  logic [PACKET_W-1:0] data_count, idle_count, training_count;
-  logic [ERROR_W-1:0]  single_count, double_count;
 
   assign toggled       = synced[4:0] ^ previous[4:0];
   assign single_step   = gray_delta(synced[7:5], previous[7:5]);
   assign double_step   = gray_delta(synced[10:8], previous[10:8]);
   assign mismatch_step = synced[13:11] != previous[13:11];
 
-  assign {data_count, idle_count, training_count, single_count, double_count} = count;
+  for (genvar copy = 0; copy < 3; copy++) begin : count_copy
+    logic [PACKET_W-1:0] data_count, idle_count, training_count;
+    logic [ERROR_W-1:0]  single_count, double_count;
 
-  assign count_next = {data_count + PACKET_W'(toggled[0]),
-                       idle_count + PACKET_W'(toggled[1]),
-                       training_count + PACKET_W'(toggled[2]),
-                       single_count + ERROR_W'(3'(single_step) + 3'(scrub_single)),
-                       double_count + ERROR_W'(3'(double_step) + 3'(scrub_double))};
+    assign {data_count, idle_count, training_count, single_count, double_count} = count_q[copy];
+    assign count_next[copy] = {data_count + PACKET_W'(toggled[0]),
+                               idle_count + PACKET_W'(toggled[1]),
+                               training_count + PACKET_W'(toggled[2]),
+                               single_count + ERROR_W'(3'(single_step) + 3'(scrub_single)),
+                               double_count + ERROR_W'(3'(double_step) + 3'(scrub_double))};
+  end
+
   assign pulse_next = {mismatch_step, toggled[4], toggled[3], double_step != 2'd0};
 
   assign {data_packets, idle_packets, training_packets, single_errors, double_errors} = count;
