@@ -61,14 +61,14 @@ A signal crosses between clock domains in one of five ways:
 - a Gray-coded pointer or count, which changes one bit at a time,
 - a held-data handshake (``cdc_hold``), whose data stand still from before the request toggle leaves until the destination has taken them,
 - a dual-clock RAM, whose read side reaches a word only after a message or pointer that crossed later than the word's write,
-- an asynchronously asserted reset, released through a ``reset_sync`` of three stages in the destination domain.
+- an asynchronously asserted reset, released through a ``reset_sync`` of three stages in the destination domain and passed to its loads through the ``reset_tap`` of each unit (see Resets).
 
 A triplicated source has three synchronizers (``tmr_sync``), one per raw register copy, and the three synchronized values are voted bitwise before the receiving logic uses them. Copies therefore never disagree because their synchronizers caught a change in different cycles. A Gray-coded value changes one bit at a time, so the vote of old and new values is always one or the other. Where one source feeds all three copies (a pin, or a single register), ``input_sync`` or ``tx_input_sync`` keeps each chain in its own kept hierarchy, so synthesis cannot merge them. Synchronizer stages are not counted as voter disagreements, because their source registers are monitored in their own domain. Monitor events cross through single chains, because an upset there costs at most one count.
 
 Bounds
 ~~~~~~
 
-The design relies on four delay bounds. Periods are 25 ns (``ref_clk``), 12.5 ns (``ingest_clk``), 11.11 ns (``core_clk``), 6.667 ns (``sram_clk``), 6.25 ns (``link_clk``) and 7.143 ns (``tx_clk``).
+The design relies on five delay bounds. Periods are 25 ns (``ref_clk``), 12.5 ns (``ingest_clk``), 11.11 ns (``core_clk``), 6.667 ns (``sram_clk``), 6.25 ns (``link_clk``) and 7.143 ns (``tx_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -88,12 +88,17 @@ The design relies on four delay bounds. Periods are 25 ns (``ref_clk``), 12.5 ns
    * - B4
      - the gearing start-up outputs (ECLKSYNCB ``STOP``, CLKDIVF and ODDRX2F ``RST``)
      - 88.9 ns, one step of the start-up sequence
+   * - B5
+     - a domain reset request, to every ``reset_tap`` of the domain, against its delay to the domain's ``reset_sync``
+     - three periods of the domain clock, less the flip-flop's recovery time
 
 B1 uses the shorter period because a Gray-coded bundle from a faster clock can step once per source cycle. Its bits must therefore reach the first stage in the order they changed, or a capture between two steps gives a value that the source never held. For a single level or toggle the destination period alone would do.
 
 B2 holds because the capture register loads two destination edges after the first stage has seen the request toggle. The request and the data leave on the same source edge.
 
-The place-and-route flow must fail when any of the four is exceeded. The crossing report of the full flow checks B1 against the destination period only, and it does not check B2, B3 or B4.
+B5 holds because a chain end falls no earlier than the third edge after the synchronizer sees the request released, and a tap shifts it in on the fourth. A tap whose request is released before that edge releases with every other tap of its domain. A later release makes it leave reset a cycle late, or go metastable with a zero at its input.
+
+The place-and-route flow must fail when any of the five is exceeded. The crossing report of the full flow checks B1 against the destination period only, and it does not check B2, B3, B4 or B5.
 
 Crossing list
 ~~~~~~~~~~~~~
@@ -126,8 +131,8 @@ Instances are named from ``pcu_top``. ``[l]`` is a link and ``[e]`` an engine. E
      - B1. The request is held for eight ingest cycles, and the one-cycle capture uncertainty is part of the spacing window
    * - link reset request (power-up, host soft reset bit ``l``)
      - ``ref_clk`` and ``core_clk``, ``link_clk[l]``
-     - ``reset_sync``, ``links.receiver[l].rx.ring.link_reset``
-     - none, asynchronous assertion
+     - ``reset_sync``, ``links.receiver[l].rx.ring.link_reset``, then the ``reset_tap`` ``links.receiver[l].rx.ring.capture_reset``
+     - B5 for the tap
 
 .. list-table:: ``ingest_clk`` and ``sram_clk``
    :header-rows: 1
@@ -266,8 +271,8 @@ Instances are named from ``pcu_top``. ``[l]`` is a link and ``[e]`` an engine. E
      - B4. ``RST`` is released while the edge clock is stopped
    * - gearing ready
      - ``core_clk``, ``tx_clk``
-     - ``reset_sync``, ``transmitter.core.tx_reset``
-     - none, asynchronous assertion
+     - ``reset_sync``, ``transmitter.core.tx_reset``, then the ``reset_tap`` instances ``transmitter.core.framer_reset`` and ``transmitter.core.fifo_read_reset``
+     - B5 for the taps
 
 .. list-table:: Pins and resets
    :header-rows: 1
@@ -299,8 +304,8 @@ Instances are named from ``pcu_top``. ``[l]`` is a link and ``[e]`` an engine. E
      - none
    * - domain resets (power-up count in ``ref_clk``, PLL lock, host soft reset bits in ``core_clk``)
      - those, each domain
-     - ``reset_sync`` of three chains: ``resets.ingest_sync``, ``ingest_power_sync``, ``sram_sync``, ``sram_power_sync``, ``core_sync``, ``core_hard_sync``, ``core_power_sync``, and in the transmitter ``transmitter.core.gearing.sequence_reset``
-     - none, asynchronous assertion
+     - ``reset_sync`` of three chains: ``resets.ingest_sync``, ``ingest_power_sync``, ``sram_sync``, ``sram_power_sync``, ``core_sync``, ``core_hard_sync``, ``core_power_sync``, and in the transmitter ``transmitter.core.gearing.sequence_reset``. Each of the seven in ``resets`` reaches its units through their ``reset_tap`` instances, which the top-level note lists
+     - B5 for the taps
 
 The front-end lanes are captured on their own forwarded clock and the SRAM read data on ``sram_clk``. Both are source-synchronous pin interfaces with the budgets in the I/O timing note, not crossings.
 
@@ -360,3 +365,23 @@ Each of the two SRAM controllers fills its channel with the zero codeword, one w
 While a domain is in reset, every port into it refuses transfers and its peers see that refusal. Every dual-clock queue flushes jointly. A reset on either side freezes the writer, the reader discards every entry up to the writer's frozen pointer, and both sides reopen together, as the protection primitives document describes under Joint flush. The pointers are never reset, so after a flush they are equal, not zero, and every value that crosses is a valid Gray code even while a domain is in reset.
 
 Each unit's section of the specification gives the detail for its own state.
+
+Distribution
+~~~~~~~~~~~~
+
+The voted output of a domain's ``reset_sync`` drives no unit. Every unit takes each domain reset it uses from a ``reset_tap`` of its own, which is instantiated beside the unit and placed with it. The tap receives the domain's asynchronous request and the three raw chain ends of the domain's ``reset_sync``. It holds three shift registers of two flip-flops, each set by the request and shifting in its own vote of the three chain ends on every clock edge, and the unit's reset is the vote of their last stages. The release of a reset therefore crosses the die as three registered chain ends, and only the tap's voter drives the unit's loads.
+
+- A tap asserts with the request, asynchronously, like the synchronizer.
+- A tap releases exactly two cycles after the second chain, which is two cycles after the voted ``rst_out``. Every tap fed by the same chains releases on the same edge, so the units of a domain still leave reset together.
+- A single upset in a tap flip-flop, or in one chain, never changes a tap's output.
+- A unit never takes one domain reset both from a tap and from the voted output, because the two release two cycles apart. Where this plan or a unit note speaks of the first cycle after a reset, it means the first cycle after the unit's own tap has released.
+
+Where one unit has parts that are placed apart, each part has its own tap:
+
+- in the link receiver group, each link receiver, each side of each link buffer, the acquisition control and each side of the event queue,
+- in the splitter unit, the frame writer, the chunk reader and the scheduler, each of which also serves the queue side next to it,
+- in the transmitter, each side of the FIFO, the packet logic of the write side and the framer.
+
+The ``tx_clk`` synchronizer of the transmitter and the ring synchronizer of each link feed taps in the same way, because their loads sit apart from them. The top-level note lists every tap with the unit it serves.
+
+Because the request sets every tap directly, a glitch that asserted it could reach some taps and not others and reset part of a domain. Every request is therefore formed from registers, PLL lock outputs and the power-up compare, whose count changes a single bit as it reaches 31. The request and the chain ends meet at the tap within bound B5.

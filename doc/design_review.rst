@@ -243,3 +243,8 @@ These came from running the checks on the design, not from reading the plan.
      - medium
      - None. The requirement covers upsets in protected state; the three stored copies and their separation are kept and checked.
      - Upset runs of ``tb/link``, ``tb/splitter``, ``tb/stitcher`` and ``tb/regbus``
+   * - V-5
+     - In the whole-design place and route without the floorplan (seed 1), every domain reset was the voted output of one synchronizer, wired to every unit. The worst ``core_clk`` path, 12.8 ns against 11.1, ran from a ``core_rst`` chain through its voter, placed in engine 0, to the transmitter FIFO's block RAM enable. The worst ``tx_div_clk`` path, 10.1 ns against 7.1, ran the same way from the transmitter's reset chain to its FIFO block RAM.
+     - high
+     - Every unit, and every part of a unit placed apart, takes each domain reset from a ``reset_tap`` of its own. The tap registers the synchronizer's three chain ends for two cycles and votes them beside its loads, so the release crosses the die only as registered chain ends (clock and reset plan, section Resets).
+     - ``tb/common: reset_tap``; every unit testbench and the ``tb/top`` runs with each domain reset alone. The next whole-design place and route has not been run.

@@ -17,11 +17,12 @@ The port lists first published for these modules changed in the following ways. 
 - The RAM wrappers instantiate DP16KD directly, because inferred block RAM has no output register and its 4.3 ns clock-to-output alone misses 200 MHz. Synthesis reads ``rtl/common/dp16kd_blackbox.sv``, which declares the cell only when ``SYNTHESIS`` is defined, as ``read_slang`` does. Simulation must add ``tb/common/models/DP16KD.sv``.
 - ``tmr_reg``, ``tmr_reg_tap`` and ``tmr_reg_copy`` take a parameter ``VOTE``, 1 by default. The ports are unchanged. See Delay lines and shared next state.
 - ``ecc_ram_bank`` is new. A unit that reads it with an explicit file list must add ``rtl/common/ecc_ram_bank.sv``.
+- ``reset_sync`` has a third output, ``chains``, with the raw chain ends. ``reset_tap`` and ``reset_tap_copy`` are new, and a unit that reads the library with an explicit file list must add both files.
 
 Conventions
 -----------
 
-- Every register has an asynchronous active-high reset ``rst`` that is asserted asynchronously and released synchronously by ``reset_sync``. The exceptions are listed under Dual-clock queues.
+- Every register has an asynchronous active-high reset ``rst`` that is asserted asynchronously and released synchronously by ``reset_sync``, and that reaches its unit through a ``reset_tap``. The exceptions are listed under Dual-clock queues.
 - Error outputs are one-cycle pulses in the clock domain given in the tables. ``mismatch`` pulses once for each cycle in which the copies of a protected register differ, and the register bus counts them per unit.
 - While its domain is in reset, a port accepts no transfer and drives no valid.
 - Block RAM and registers power up as zeros, and the all-zero word is a valid codeword, so scrubbing unwritten words reports nothing.
@@ -100,7 +101,9 @@ TMR
    * - ``sync_bit #(W, STAGES, RESET_VALUE)``
      - ``clk``, ``rst``, ``d`` (asynchronous), ``q``. Tie ``rst`` low where a local reset must not show a false value.
    * - ``reset_sync #(STAGES)``
-     - ``clk``, ``rst_in`` (asynchronous), ``rst_out``
+     - ``clk``, ``rst_in`` (asynchronous), ``rst_out``, ``chains[2:0]`` out (the raw chain ends)
+   * - ``reset_tap #(STAGES)``
+     - ``clk``, ``rst_request`` (asynchronous, the request of the domain's ``reset_sync``), ``chains[2:0]`` (that synchronizer's chain ends), ``rst`` out
 
 Writing a protected state machine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +141,7 @@ We tried the following with Yosys 0.69 and ``synth_ecp5 -nowidelut`` on a 4-bit 
    * - ``read_slang --keep-hierarchy`` or ``--best-effort-hierarchy``, ``(* keep_hierarchy *)`` on ``tmr_reg_copy``
      - 12, and three voters
 
-``read_slang`` flattens the design while reading unless told to keep the hierarchy, so a ``keep_hierarchy`` attribute has nothing left to act on and ``opt_merge`` and ABC merge the copies. With ``--best-effort-hierarchy``, ``synth_ecp5`` flattens everything except the modules marked ``keep_hierarchy`` (``tmr_reg_copy`` and ``reset_sync_chain``). The same holds with ``-abc9``. nextpnr-ecp5 accepts the hierarchical JSON and flattens it on reading. Every netlist check in ``make -C tb/common synth`` passes with these settings.
+``read_slang`` flattens the design while reading unless told to keep the hierarchy, so a ``keep_hierarchy`` attribute has nothing left to act on and ``opt_merge`` and ABC merge the copies. With ``--best-effort-hierarchy``, ``synth_ecp5`` flattens everything except the modules marked ``keep_hierarchy`` (``tmr_reg_copy``, ``reset_sync_chain``, ``reset_tap_copy``, ``input_sync_copy`` and ``tx_input_copy``). The same holds with ``-abc9``. nextpnr-ecp5 accepts the hierarchical JSON and flattens it on reading. Every netlist check in ``make -C tb/common synth`` passes with these settings.
 
 Naming convention
 ~~~~~~~~~~~~~~~~~
@@ -167,6 +170,9 @@ on the flip-flop's full instance path. In the Yosys JSON the path is the chain o
    * - ``reset_sync``
      - ``tmr_copy<i>`` of ``reset_sync_chain``
      - synchronizer chain
+   * - ``reset_tap``
+     - ``tmr_copy<i>`` of ``reset_tap_copy``
+     - shift register and its vote of the chains
 
 ``scripts/check_tmr_netlist.py`` compares a synthesized or placed netlist with the elaborated design (``read_slang``, ``proc``, ``flatten``). It fails unless every group has exactly as many flip-flops in each copy as the elaborated design, and it fails when a flip-flop named by one copy also drives another copy's names, when a file cannot be read, or when a cell count given with ``--expect-cells`` differs.
 
@@ -242,6 +248,10 @@ Clock crossings and resets
 --------------------------
 
 ``sync_bit`` carries ``async_reg`` and ``keep`` on its stages, and its stages are named ``sync_stage``, so a constraint script can find every first stage. ``reset_sync`` holds three chains of ``STAGES`` flip-flops that are set asynchronously by ``rst_in`` and shift in zeros. The output is the vote of the three chain ends, so an upset in one chain never asserts the domain reset. The chains may release one cycle apart after metastability, and the voted output then follows the second chain. It changes only just after a clock edge, and a two-of-three majority with one input changing is glitch-free.
+
+The chain ends also leave ``reset_sync`` raw on ``chains``, for the ``reset_tap`` of every unit in the domain. A tap holds three shift registers of ``STAGES`` flip-flops. Each copy is set asynchronously by ``rst_request``, the same request the synchronizer takes, and shifts in its own vote of the three chains on every edge. ``rst`` is the vote of the three last stages, so it asserts with the request and releases exactly ``STAGES`` cycles after the second chain, on the same edge in every tap of the domain. An upset in one chain is outvoted at the input of every copy, and an upset in one tap flip-flop changes one copy only, so neither reaches ``rst``.
+
+The vote at each copy's input is needed because the chains may release a cycle apart after metastability. With chain ``i`` alone shifted into copy ``i``, the copies would disagree for that cycle, and an upset in a tap flip-flop within it would move ``rst`` by a cycle. Each copy keeps its own voter, so a transient in one of them is outvoted as well. Each copy sits in its own kept hierarchy, because the three copies of a tap and the taps of a domain have identical inputs and synthesis would otherwise merge them. The clock and reset plan describes where the taps sit and bounds the request's skew against the chains (B5).
 
 Dual-clock queues
 -----------------
@@ -528,6 +538,8 @@ With ``FAULT_INJECT`` defined, every protected storage element has a task that f
      - ``<sync>.tmr_copy<i>.upset(stage, bit)``
    * - a ``reset_sync`` chain
      - ``<reset_sync>.tmr_copy<i>.upset(bit)``
+   * - a ``reset_tap`` shift register
+     - ``<reset_tap>.tmr_copy<i>.upset(bit)``
    * - a storage copy of a register queue
      - ``<fifo>.tmr_copy<i>.upset(entry, bit)``
    * - a word of ``ecc_ram_1c``, ``ecc_ram_dc`` or ``ecc_bram`` (``<fifo>.ram`` in ``ecc_fifo_dc``)
@@ -638,6 +650,15 @@ Figures from ``make -C tb/common synth`` (Yosys 0.69, ``synth_ecp5 -nowidelut``)
      - 9
      - 0
      - not run
+   * - ``reset_tap``
+     - new
+     - 4
+     - 0
+     - 6
+     - 0
+     - not run
+
+The ``reset_tap`` row comes from the same ``synth_ecp5`` command run on the tap alone, which is not yet one of the ``synth`` targets. Two taps on the same inputs keep their 12 flip-flops with ``--best-effort-hierarchy``, and without it they are merged into 2.
 
 Where the LUTs went:
 

@@ -339,10 +339,14 @@ Ports
      - 4
      - in
      - forwarded 160 MHz clocks on PCLK pins
-   * - ``ingest_rst``, ``ingest_power_rst``, ``sram_rst``
+   * - ``ingest_rst_request``, ``ingest_power_rst_request``, ``sram_rst_request``
      - 1
      - in
-     - synchronized resets of their domains
+     - asynchronous requests of the domain resets
+   * - ``ingest_rst_chains``, ``ingest_power_rst_chains``, ``sram_rst_chains``
+     - 3
+     - in
+     - raw chain ends of those resets' synchronizers. The group gives each receiver, each buffer side, the acquisition control and each event queue side its own ``reset_tap``, and each link's ring has one after its ``link_clk`` synchronizer (clock and reset plan, section Resets)
    * - ``link_rst``
      - 4
      - in

@@ -340,12 +340,15 @@ Ports
    * - Port
      - Width
      - Meaning
-   * - ``sram_clk``, ``sram_rst``, ``sram_power_rst``
+   * - ``sram_clk``, ``core_clk``
      - 1 each
-     - 150 MHz, its domain reset and its power-up reset
-   * - ``core_clk``, ``core_rst``, ``core_power_rst``
+     - 150 MHz and 90 MHz
+   * - ``sram_rst_request``, ``sram_power_rst_request``, ``core_rst_request``, ``core_power_rst_request``
      - 1 each
-     - 90 MHz, its domain reset and its power-up reset
+     - asynchronous requests of the domain resets and the power-up resets of both domains
+   * - ``sram_rst_chains``, ``sram_power_rst_chains``, ``core_rst_chains``, ``core_power_rst_chains``
+     - 3 each
+     - raw chain ends of those resets' synchronizers. The writer, the reader and the scheduler each take them through a ``reset_tap`` of their own (clock and reset plan, section Resets), and the names ``sram_rst`` and ``core_rst`` in this note stand for the taps' outputs
 
 .. list-table:: ``splitter_unit``, ``sram_clk`` side
    :header-rows: 1

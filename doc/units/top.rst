@@ -1,7 +1,7 @@
 Top level
 =========
 
-``pcu_top`` holds the three PLLs, the reset block and every unit of the data path at full size: the link receiver group with four links, two SRAM controllers with their pads, the frame writer, chunk reader and splitter, six engines, the reorder buffer, the stitcher, the transmitter and the register bus. Its ports are exactly the 242 ports of the pin plan with the same names and widths. The top level adds only the clock and reset block and a small amount of glue that turns unit outputs into the inputs the register bus expects.
+``pcu_top`` holds the three PLLs, the reset block and every unit of the data path at full size: the link receiver group with four links, two SRAM controllers with their pads, the frame writer, chunk reader and splitter, six engines, the reorder buffer, the stitcher, the transmitter and the register bus. Its ports are exactly the 242 ports of the pin plan with the same names and widths. The top level adds only the clock and reset block, the reset taps of its units and a small amount of glue that turns unit outputs into the inputs the register bus expects.
 
 The sources are ``rtl/top/pcu_top.sv``, ``rtl/top/pcu_resets.sv`` (reset requests and synchronizers) and ``rtl/top/pcu_events.sv`` (monitor events).
 
@@ -130,6 +130,73 @@ The power-up reset is held until all three PLLs have reported lock together for 
      - inside link receiver ``l``, in ``link_clk[l]``
 
 Each synchronized reset is a triplicated ``reset_sync``. The transmitter and link requests stay asynchronous at the top level, because their clocks come from the transmitter's own divider and from the front-ends. The register bus's soft core request resets the register bus too, which is why it counts the request length on ``core_hard_rst``.
+
+Reset taps
+~~~~~~~~~~
+
+``pcu_resets`` gives every domain reset out in three forms: the voted reset, the asynchronous request (``ingest_rst_request``, for example) and the three raw chain ends (``ingest_rst_chains``). No unit takes the voted reset. Each unit instance takes every domain reset it uses from a ``reset_tap`` beside it, as the clock and reset plan describes under Distribution, and units with parts placed apart take the request and chain ends on their ports and give each part its own tap. A tap holds six flip-flops and four LUTs, the chain vote of each copy and the output vote. The voted ``ingest_rst``, ``sram_rst`` and ``core_rst`` stay as nets of ``pcu_top`` for the testbench's record of resets and have no load.
+
+The floorplan must place every tap with the unit it serves, by the instance names below. ``[c]`` is an SRAM channel, ``[e]`` an engine and ``[l]`` a link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Reset
+     - Loads
+   * - ``sram[c].sram_reset``
+     - ``sram_rst``
+     - SRAM controller ``c``
+   * - ``engines[e].sram_reset``, ``engines[e].core_reset``
+     - ``sram_rst``, ``core_rst``
+     - engine ``e``, chunk buffer write side and the rest
+   * - ``reorder_core_reset``
+     - ``core_rst``
+     - reorder buffer
+   * - ``stitch_core_reset``
+     - ``core_rst``
+     - stitcher
+   * - ``events_ingest_reset``, ``events_core_reset``, ``events_sram_power_reset``
+     - ``ingest_rst``, ``core_rst``, ``sram_power_rst``
+     - monitor event glue
+   * - ``registers_core_reset``, ``registers_core_hard_reset``, ``registers_ingest_reset``, ``registers_sram_reset``
+     - ``core_rst``, ``core_hard_rst``, ``ingest_rst``, ``sram_rst``
+     - register bus
+   * - ``links.control_reset``, ``links.control_power_reset``
+     - ``ingest_rst``, ``ingest_power_rst``
+     - acquisition control
+   * - ``links.receiver[l].ingest_reset``
+     - ``ingest_rst``
+     - link receiver ``l``, ``ingest_clk`` side
+   * - ``links.receiver[l].rx.ring.capture_reset``
+     - link ``l`` reset, after ``links.receiver[l].rx.ring.link_reset``
+     - capture registers and ring write pointer of link ``l``
+   * - ``links.buffer[l].write_reset``, ``links.buffer[l].read_reset``
+     - ``ingest_rst``, ``sram_rst``
+     - link buffer ``l``, write and read side
+   * - ``links.events_write_reset``, ``links.events_read_reset``
+     - ``ingest_rst``, ``sram_rst``
+     - frame event queue, write and read side
+   * - ``splitter.writer_reset``, ``splitter.writer_power_reset``
+     - ``sram_rst``, ``sram_power_rst``
+     - frame writer, message queue write side, SRAM-side disagreement flag
+   * - ``splitter.reader_reset``
+     - ``sram_rst``
+     - chunk reader, command queue read side
+   * - ``splitter.scheduler_reset``, ``splitter.scheduler_power_reset``
+     - ``core_rst``, ``core_power_rst``
+     - splitter scheduler, message queue read side, command queue write side, core-side disagreement flag
+   * - ``transmitter.core.fifo_write_reset``
+     - ``core_rst``
+     - transmitter FIFO write side
+   * - ``transmitter.core.packet_reset``
+     - ``core_rst``
+     - flush state, write-side packet position, core side of the status block, disagreement flag
+   * - ``transmitter.core.fifo_read_reset``, ``transmitter.core.framer_reset``
+     - ``tx_clk`` reset, after ``transmitter.core.tx_reset``
+     - transmitter FIFO read side, and the framer with the ``tx_clk`` side of the status block
+
+There are 52 taps, which add 312 flip-flops and about 208 LUTs.
 
 Glue
 ----
@@ -267,7 +334,7 @@ We synthesized ``pcu_top`` with ``synth_ecp5 -nowidelut`` (Yosys 0.69, ``read_sl
      - 102
      - 208
 
-The LUT positions are 159% of the requirements' 48,300 and 92% of the device, before placement. The unit notes give the reasons per unit. The design was not placed and routed as a whole here.
+The LUT positions are 159% of the requirements' 48,300 and 92% of the device, before placement. The unit notes give the reasons per unit. The design was not placed and routed as a whole here. These counts were taken before the reset taps were added, and the design has not been synthesized with them.
 
 Verification
 ------------

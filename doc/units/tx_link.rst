@@ -132,7 +132,7 @@ Every FIFO word is a (72,64) codeword. The FIFO corrects a single error and pass
 Resets
 ------
 
-Each side has its own reset. ``core_rst`` is the synchronized reset of ``core_clk``. ``tx_rst_in`` is the asynchronous reset request of the ``tx_clk`` domain, the OR of the power-up reset, the loss of lock of PLL C and the host's soft reset, and the unit synchronizes it itself because ``tx_clk`` comes from its own divider.
+Each side has its own reset. ``core_rst`` is the reset of ``core_clk``, which the unit takes as the request and the raw chain ends of its synchronizer and passes through two ``reset_tap`` instances, one for the FIFO write side and one for the packet logic and the status block (clock and reset plan, section Resets). ``tx_rst_in`` is the asynchronous reset request of the ``tx_clk`` domain, the OR of the power-up reset, the loss of lock of PLL C and the host's soft reset, and the unit synchronizes it itself because ``tx_clk`` comes from its own divider.
 
 Gearing start-up
 ~~~~~~~~~~~~~~~~
@@ -161,7 +161,7 @@ An X2 output interface needs its divider and every ODDRX2F to leave reset while 
      - 0
      - 0
 
-``gearing_ready`` rises at the last step, and the ``tx_clk`` logic leaves reset three ``tx_clk`` cycles later through its own reset synchronizer. Each output is one register bit of the sequencer and changes at most once per step.
+``gearing_ready`` rises at the last step, and the ``tx_clk`` logic leaves reset five ``tx_clk`` cycles later, three in its own reset synchronizer and two in the taps of the FIFO read side and the framer. Each output is one register bit of the sequencer and changes at most once per step.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,11 +189,16 @@ Ports
      - Dir
      - Clock
      - Meaning
-   * - ``core_clk``, ``core_rst``
+   * - ``core_clk``
      - 1
      - in
      -
-     - core clock and its synchronized reset
+     - core clock
+   * - ``core_rst_request``, ``core_rst_chains``
+     - 1, 3
+     - in
+     - async, ``core_clk``
+     - request and raw chain ends of the ``core_clk`` reset synchronizer
    * - ``tx_valid``, ``tx_ready``, ``tx_code``
      - 1, 1, 72
      - in, out, in
@@ -420,7 +425,7 @@ Verification
    * - ``scrub_pause``
      - run by ``make -C tb/tx scrub_pause``, not by ``test``, because it fails: with ready held low and the FIFO full, single errors in the 16 words ahead of the read pointer and in four other words, and two scrub passes must correct all of them in the RAM
    * - ``upset``
-     - single-bit upsets in every triplicated register, synchronizer and reset chain of the unit during traffic, with traffic and counters unchanged
+     - single-bit upsets in every triplicated register, synchronizer, reset chain and reset tap of the unit during traffic, with traffic and counters unchanged
    * - ``power_up``
      - the ``training`` run from two random power-up states (Verilator ``+verilator+rand+reset+2``), with no voter disagreement reported
    * - ``negative``

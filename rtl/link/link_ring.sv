@@ -17,9 +17,16 @@ module link_ring (
 );
 
   // RESET
-  logic rst;
+  // The synchronizer may sit away from the pads, so the capture registers and the write
+  // pointer take the reset through a tap of their own.
+  logic       rst;
+  logic [2:0] link_chains;
 
-  reset_sync link_reset (.clk(link_clk), .rst_in(link_rst), .rst_out(rst));
+  /* verilator lint_off PINCONNECTEMPTY */
+  reset_sync link_reset (.clk(link_clk), .rst_in(link_rst), .rst_out(), .chains(link_chains));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  reset_tap capture_reset (.clk(link_clk), .rst_request(link_rst), .chains(link_chains), .rst);
 
   // CAPTURE
   logic [4:0] first_bit;

@@ -7,11 +7,16 @@ module link_rx_group
   parameter int ALIGN_WAIT = 60
 ) (
   // CLOCKS AND RESETS
+  // Each domain reset comes as its request and the raw chain ends of its synchronizer,
+  // and every part below takes it from a reset tap of its own.
   input  logic              ingest_clk,
-  input  logic              ingest_rst,
-  input  logic              ingest_power_rst,     // power-up only, clears the held calibration
+  input  logic              ingest_rst_request,
+  input  logic [2:0]        ingest_rst_chains,
+  input  logic              ingest_power_rst_request,  // power-up only, clears the held calibration
+  input  logic [2:0]        ingest_power_rst_chains,
   input  logic              sram_clk,
-  input  logic              sram_rst,
+  input  logic              sram_rst_request,
+  input  logic [2:0]        sram_rst_chains,
   input  logic [3:0]        link_clk,
   input  logic [3:0]        link_rst,             // asynchronous, one per link_clk domain
 
@@ -88,9 +93,15 @@ module link_rx_group
   logic [31:0]      event_data;
   logic             event_ready;
   logic             acq_mismatch;
+  logic             control_rst, control_power_rst;
+
+  reset_tap control_reset (.clk(ingest_clk), .rst_request(ingest_rst_request), .chains(ingest_rst_chains),
+                           .rst(control_rst));
+  reset_tap control_power_reset (.clk(ingest_clk), .rst_request(ingest_power_rst_request),
+                                 .chains(ingest_power_rst_chains), .rst(control_power_rst));
 
   acq_ctrl #(.WAIT_LIMIT(WAIT_LIMIT), .FLUSH(FLUSH), .ALIGN_WAIT(ALIGN_WAIT)) control (
-    .clk(ingest_clk), .rst(ingest_rst), .power_rst(ingest_power_rst),
+    .clk(ingest_clk), .rst(control_rst), .power_rst(control_power_rst),
     .acq_enable, .acq_start, .acq_stop, .link_mask, .frame_length, .frame_class, .status_clear,
     .sample_clock, .next_slot, .sample_running, .cal_valid, .read_phase, .window_high,
     .aligned(link_aligned), .arrival(link_arrival), .relock_edge, .code, .word_locked, .word_data,
@@ -105,9 +116,14 @@ module link_rx_group
   logic [3:0] link_mismatch;
 
   for (genvar link = 0; link < 4; link++) begin : receiver
+    logic rx_rst;
+
+    reset_tap ingest_reset (.clk(ingest_clk), .rst_request(ingest_rst_request), .chains(ingest_rst_chains),
+                            .rst(rx_rst));
+
     link_rx rx (
       .link_clk(link_clk[link]), .link_rst(link_rst[link]), .lane(link_lane[link]),
-      .ingest_clk, .ingest_rst, .next_slot, .sample_running, .cal_valid, .read_phase,
+      .ingest_clk, .ingest_rst(rx_rst), .next_slot, .sample_running, .cal_valid, .read_phase,
       .window_high, .status_clear,
       .code(code[link]), .word_locked(word_locked[link]), .word_data(word_data[link]),
       .locked(link_locked[link]), .aligned(link_aligned[link]), .arrival(link_arrival[link]),
@@ -124,15 +140,22 @@ module link_rx_group
 
   for (genvar link = 0; link < 4; link++) begin : buffer
     logic [9:0] level;
+    logic       write_rst, read_rst;
+
+    reset_tap write_reset (.clk(ingest_clk), .rst_request(ingest_rst_request), .chains(ingest_rst_chains),
+                           .rst(write_rst));
+    reset_tap read_reset (.clk(sram_clk), .rst_request(sram_rst_request), .chains(sram_rst_chains),
+                          .rst(read_rst));
+
     /* verilator lint_off PINCONNECTEMPTY */
     ecc_fifo_dc #(.DEPTH(512)) fifo (
-      .wclk(ingest_clk), .wrst(ingest_rst), .in_valid(buffer_valid[link]),
+      .wclk(ingest_clk), .wrst(write_rst), .in_valid(buffer_valid[link]),
       .in_ready(buffer_ready[link]), .in_code(buffer_code[link]), .level,
       .high_water(lb_high_water[link]), .high_water_clear, .scrub_step(lb_scrub_step[link]),
       .err_single(lb_scrub_single[link]), .err_double(lb_scrub_double[link]),
       .err_addr(lb_scrub_addr[link]), .scrub_wrap(lb_scrub_wrap[link]),
       .wmismatch(buffer_wmismatch[link]),
-      .rclk(sram_clk), .rrst(sram_rst), .out_valid(lb_valid[link]), .out_ready(lb_ready[link]),
+      .rclk(sram_clk), .rrst(read_rst), .out_valid(lb_valid[link]), .out_ready(lb_ready[link]),
       .out_code(lb_code[link]), .out_single(), .out_double(lb_double[link]),
       .rd_err_single(lb_read_single[link]), .rd_err_double(lb_read_double[link]),
       .rd_err_addr(lb_read_addr[link]), .rmismatch(buffer_rmismatch[link])
@@ -144,11 +167,17 @@ module link_rx_group
   // FRAME EVENTS
   logic event_wmismatch;
   logic event_rmismatch;
+  logic events_write_rst, events_read_rst;
+
+  reset_tap events_write_reset (.clk(ingest_clk), .rst_request(ingest_rst_request), .chains(ingest_rst_chains),
+                                .rst(events_write_rst));
+  reset_tap events_read_reset (.clk(sram_clk), .rst_request(sram_rst_request), .chains(sram_rst_chains),
+                               .rst(events_read_rst));
 
   tmr_cdc_fifo #(.W(32), .DEPTH(8)) events (
-    .wclk(ingest_clk), .wrst(ingest_rst), .in_valid(event_valid), .in_ready(event_ready),
+    .wclk(ingest_clk), .wrst(events_write_rst), .in_valid(event_valid), .in_ready(event_ready),
     .in_data(event_data), .wmismatch(event_wmismatch),
-    .rclk(sram_clk), .rrst(sram_rst), .out_valid(ev_valid), .out_ready(ev_ready),
+    .rclk(sram_clk), .rrst(events_read_rst), .out_valid(ev_valid), .out_ready(ev_ready),
     .out_data(ev_data), .rmismatch(event_rmismatch)
   );
 

@@ -3,12 +3,18 @@ module splitter_unit
   import splitter_pkg::*;
 (
   // CLOCKS AND RESETS
+  // Each domain reset comes as its request and the raw chain ends of its synchronizer,
+  // and the writer, the reader and the scheduler take it from reset taps of their own.
   input  logic                        sram_clk,
-  input  logic                        sram_rst,
+  input  logic                        sram_rst_request,
+  input  logic [2:0]                  sram_rst_chains,
+  input  logic                        sram_power_rst_request,   // power-up only, for the frame numbers
+  input  logic [2:0]                  sram_power_rst_chains,
   input  logic                        core_clk,
-  input  logic                        sram_power_rst,   // power-up only, for the frame numbers
-  input  logic                        core_rst,
-  input  logic                        core_power_rst,   // power-up only, for the frame numbers
+  input  logic                        core_rst_request,
+  input  logic [2:0]                  core_rst_chains,
+  input  logic                        core_power_rst_request,   // power-up only, for the frame numbers
+  input  logic [2:0]                  core_power_rst_chains,
 
   // LINK BUFFERS AND FRAME EVENTS (sram_clk)
   input  logic [LINKS-1:0]            lb_valid,
@@ -66,15 +72,29 @@ module splitter_unit
   output logic                        splitter_mismatch
 );
 
+  // RESET TAPS
+  logic writer_rst, writer_power_rst, reader_rst, scheduler_rst, scheduler_power_rst;
+
+  reset_tap writer_reset (.clk(sram_clk), .rst_request(sram_rst_request), .chains(sram_rst_chains),
+                          .rst(writer_rst));
+  reset_tap writer_power_reset (.clk(sram_clk), .rst_request(sram_power_rst_request),
+                                .chains(sram_power_rst_chains), .rst(writer_power_rst));
+  reset_tap reader_reset (.clk(sram_clk), .rst_request(sram_rst_request), .chains(sram_rst_chains),
+                          .rst(reader_rst));
+  reset_tap scheduler_reset (.clk(core_clk), .rst_request(core_rst_request), .chains(core_rst_chains),
+                             .rst(scheduler_rst));
+  reset_tap scheduler_power_reset (.clk(core_clk), .rst_request(core_power_rst_request),
+                                   .chains(core_power_rst_chains), .rst(scheduler_power_rst));
+
   // MESSAGE QUEUE, SRAM TO CORE
   logic                 message_push, message_room, message_valid, message_pop;
   logic [MESSAGE_W-1:0] message_in, message_out;
   logic                 message_wmismatch, message_rmismatch;
 
   tmr_cdc_fifo #(.W(MESSAGE_W), .DEPTH(4)) message_queue (
-    .wclk(sram_clk), .wrst(sram_rst), .in_valid(message_push), .in_ready(message_room),
+    .wclk(sram_clk), .wrst(writer_rst), .in_valid(message_push), .in_ready(message_room),
     .in_data(message_in), .wmismatch(message_wmismatch),
-    .rclk(core_clk), .rrst(core_rst), .out_valid(message_valid), .out_ready(message_pop),
+    .rclk(core_clk), .rrst(scheduler_rst), .out_valid(message_valid), .out_ready(message_pop),
     .out_data(message_out), .rmismatch(message_rmismatch)
   );
 
@@ -84,9 +104,9 @@ module splitter_unit
   logic                 command_wmismatch, command_rmismatch;
 
   tmr_cdc_fifo #(.W(COMMAND_W), .DEPTH(4)) command_queue (
-    .wclk(core_clk), .wrst(core_rst), .in_valid(command_push), .in_ready(command_room),
+    .wclk(core_clk), .wrst(scheduler_rst), .in_valid(command_push), .in_ready(command_room),
     .in_data(command_in), .wmismatch(command_wmismatch),
-    .rclk(sram_clk), .rrst(sram_rst), .out_valid(command_valid), .out_ready(command_pop),
+    .rclk(sram_clk), .rrst(reader_rst), .out_valid(command_valid), .out_ready(command_pop),
     .out_data(command_out), .rmismatch(command_rmismatch)
   );
 
@@ -109,7 +129,7 @@ module splitter_unit
   logic        frame_mismatch, reader_mismatch;
 
   frame_writer writer (
-    .sram_clk, .sram_rst, .sram_power_rst,
+    .sram_clk, .sram_rst(writer_rst), .sram_power_rst(writer_power_rst),
     .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data,
     .req_valid, .req_ready, .req_write, .req_addr, .req_code, .fill_busy,
     .read_lease, .read_channel, .read_valid, .read_address, .read_ready, .writer_writing,
@@ -120,7 +140,7 @@ module splitter_unit
   );
 
   chunk_reader reader (
-    .sram_clk, .sram_rst,
+    .sram_clk, .sram_rst(reader_rst),
     .queue_valid(command_valid), .queue_ready(command_pop), .queue_data(command_out),
     .connected, .writer_writing, .read_lease, .read_channel, .read_valid, .read_address,
     .read_ready, .answer_valid, .answer_deny, .answer_slot, .ready_request, .ready_ecc,
@@ -132,7 +152,7 @@ module splitter_unit
   logic core_mismatch;
 
   splitter scheduler (
-    .core_clk, .core_rst, .core_power_rst,
+    .core_clk, .core_rst(scheduler_rst), .core_power_rst(scheduler_power_rst),
     .queue_valid(message_valid), .queue_ready(message_pop), .queue_data(message_out),
     .command_valid(command_push), .command_ready(command_room), .command_data(command_in),
     .sram_up, .sram_ack, .handshake(core_flags),
@@ -145,13 +165,13 @@ module splitter_unit
   );
 
   // MONITOR
-  always_ff @(posedge sram_clk or posedge sram_rst)
-    if (sram_rst) writer_mismatch <= 1'b0;
-    else          writer_mismatch <= frame_mismatch || reader_mismatch || message_wmismatch
-                                  || command_rmismatch;
+  always_ff @(posedge sram_clk or posedge writer_rst)
+    if (writer_rst) writer_mismatch <= 1'b0;
+    else            writer_mismatch <= frame_mismatch || reader_mismatch || message_wmismatch
+                                    || command_rmismatch;
 
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) splitter_mismatch <= 1'b0;
-    else          splitter_mismatch <= core_mismatch || message_rmismatch || command_wmismatch;
+  always_ff @(posedge core_clk or posedge scheduler_rst)
+    if (scheduler_rst) splitter_mismatch <= 1'b0;
+    else               splitter_mismatch <= core_mismatch || message_rmismatch || command_wmismatch;
 
 endmodule

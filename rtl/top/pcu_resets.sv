@@ -16,7 +16,7 @@ module pcu_resets (
   input  logic       soft_rst_tx,
   input  logic [3:0] soft_rst_link,
 
-  // SYNCHRONIZED RESETS
+  // SYNCHRONIZED RESETS, VOTED
   output logic       ingest_rst,
   output logic       ingest_power_rst,
   output logic       sram_rst,
@@ -24,6 +24,22 @@ module pcu_resets (
   output logic       core_hard_rst,     // power-up and PLL A lock only
   output logic       sram_power_rst,
   output logic       core_power_rst,
+
+  // REQUESTS AND RAW CHAIN ENDS FOR THE RESET TAPS
+  output logic       ingest_rst_request,
+  output logic [2:0] ingest_rst_chains,
+  output logic       ingest_power_rst_request,
+  output logic [2:0] ingest_power_rst_chains,
+  output logic       sram_rst_request,
+  output logic [2:0] sram_rst_chains,
+  output logic       sram_power_rst_request,
+  output logic [2:0] sram_power_rst_chains,
+  output logic       core_rst_request,
+  output logic [2:0] core_rst_chains,
+  output logic       core_hard_rst_request,
+  output logic [2:0] core_hard_rst_chains,
+  output logic       core_power_rst_request,
+  output logic [2:0] core_power_rst_chains,
 
   // ASYNCHRONOUS REQUESTS, SYNCHRONIZED INSIDE THEIR UNITS
   output logic       tx_rst_request,
@@ -59,13 +75,39 @@ module pcu_resets (
   assign power_up = settle_q[0] != 5'd31;
 
   // DOMAIN RESETS
-  reset_sync ingest_sync       (.clk(ingest_clk), .rst_in(power_up || !lock_a || soft_rst_ingest), .rst_out(ingest_rst));
-  reset_sync ingest_power_sync (.clk(ingest_clk), .rst_in(power_up),                             .rst_out(ingest_power_rst));
-  reset_sync sram_sync         (.clk(sram_clk),   .rst_in(power_up || !lock_b || soft_rst_sram),   .rst_out(sram_rst));
-  reset_sync core_sync         (.clk(core_clk),   .rst_in(power_up || !lock_a || soft_rst_core),   .rst_out(core_rst));
-  reset_sync core_hard_sync    (.clk(core_clk),   .rst_in(power_up || !lock_a),                    .rst_out(core_hard_rst));
-  reset_sync sram_power_sync   (.clk(sram_clk),   .rst_in(power_up),                             .rst_out(sram_power_rst));
-  reset_sync core_power_sync   (.clk(core_clk),   .rst_in(power_up),                             .rst_out(core_power_rst));
+  // Each request also sets every reset tap of its domain directly, and a glitch that
+  // reached only some taps would reset part of the domain. Every term is therefore a
+  // register, a PLL lock output or the power-up compare, whose count changes a single
+  // bit as it reaches 31.
+  assign ingest_rst_request       = power_up || !lock_a || soft_rst_ingest;
+  assign ingest_power_rst_request = power_up;
+  assign sram_rst_request         = power_up || !lock_b || soft_rst_sram;
+  assign sram_power_rst_request   = power_up;
+  assign core_rst_request         = power_up || !lock_a || soft_rst_core;
+  assign core_hard_rst_request    = power_up || !lock_a;
+  assign core_power_rst_request   = power_up;
+
+  reset_sync ingest_sync (
+    .clk(ingest_clk), .rst_in(ingest_rst_request), .rst_out(ingest_rst), .chains(ingest_rst_chains)
+  );
+  reset_sync ingest_power_sync (
+    .clk(ingest_clk), .rst_in(ingest_power_rst_request), .rst_out(ingest_power_rst), .chains(ingest_power_rst_chains)
+  );
+  reset_sync sram_sync (
+    .clk(sram_clk), .rst_in(sram_rst_request), .rst_out(sram_rst), .chains(sram_rst_chains)
+  );
+  reset_sync sram_power_sync (
+    .clk(sram_clk), .rst_in(sram_power_rst_request), .rst_out(sram_power_rst), .chains(sram_power_rst_chains)
+  );
+  reset_sync core_sync (
+    .clk(core_clk), .rst_in(core_rst_request), .rst_out(core_rst), .chains(core_rst_chains)
+  );
+  reset_sync core_hard_sync (
+    .clk(core_clk), .rst_in(core_hard_rst_request), .rst_out(core_hard_rst), .chains(core_hard_rst_chains)
+  );
+  reset_sync core_power_sync (
+    .clk(core_clk), .rst_in(core_power_rst_request), .rst_out(core_power_rst), .chains(core_power_rst_chains)
+  );
 
   // The transmitter and the link receivers synchronize these in their own clocks,
   // which come from a divider and from the front-ends.

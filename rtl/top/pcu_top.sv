@@ -106,19 +106,33 @@ module pcu_top #(
   // ==========================================================================
   // RESETS
   // ==========================================================================
-  logic       ingest_rst, ingest_power_rst, sram_rst, sram_power_rst, core_rst, core_hard_rst, core_power_rst;
+  // Every unit takes each domain reset from a reset_tap of its own, placed beside it and
+  // fed by the request and the raw chain ends of the domain's synchronizer. The voted
+  // domain resets drive no unit, because a tap releases two cycles after them.
+  logic       ingest_rst_request, ingest_power_rst_request, sram_rst_request, sram_power_rst_request;
+  logic       core_rst_request, core_hard_rst_request, core_power_rst_request;
+  logic [2:0] ingest_rst_chains, ingest_power_rst_chains, sram_rst_chains, sram_power_rst_chains;
+  logic [2:0] core_rst_chains, core_hard_rst_chains, core_power_rst_chains;
+  logic       ingest_rst, sram_rst, core_rst;          // voted, recorded by the testbench only
   logic       tx_rst_request;
   logic [3:0] link_rst_request;
   logic       power_up, reset_mismatch;
   logic       soft_rst_core, soft_rst_ingest, soft_rst_sram, soft_rst_tx;
   logic [3:0] soft_rst_link;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   pcu_resets resets (
     .ref_clk, .lock_a, .lock_b, .lock_c, .ingest_clk, .core_clk, .sram_clk,
     .soft_rst_ingest, .soft_rst_sram, .soft_rst_core, .soft_rst_tx, .soft_rst_link,
-    .ingest_rst, .ingest_power_rst, .sram_rst, .core_rst, .core_hard_rst, .sram_power_rst, .core_power_rst,
+    .ingest_rst, .ingest_power_rst(), .sram_rst, .core_rst, .core_hard_rst(), .sram_power_rst(),
+    .core_power_rst(),
+    .ingest_rst_request, .ingest_rst_chains, .ingest_power_rst_request, .ingest_power_rst_chains,
+    .sram_rst_request, .sram_rst_chains, .sram_power_rst_request, .sram_power_rst_chains,
+    .core_rst_request, .core_rst_chains, .core_hard_rst_request, .core_hard_rst_chains,
+    .core_power_rst_request, .core_power_rst_chains,
     .tx_rst_request, .link_rst_request, .power_up, .mismatch(reset_mismatch)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // LINK RECEIVER GROUP
@@ -160,7 +174,8 @@ module pcu_top #(
   logic             link_sram_mismatch;
 
   link_rx_group links (
-    .ingest_clk, .ingest_rst, .ingest_power_rst, .sram_clk, .sram_rst,
+    .ingest_clk, .ingest_rst_request, .ingest_rst_chains, .ingest_power_rst_request,
+    .ingest_power_rst_chains, .sram_clk, .sram_rst_request, .sram_rst_chains,
     .link_clk(fe_clk), .link_rst(link_rst_request), .link_lane, .fe_sclk,
     .acq_enable, .acq_start, .acq_stop, .link_mask, .frame_length, .frame_class,
     .status_clear(link_status_clear), .high_water_clear(link_high_water_clear), .lb_scrub_step,
@@ -191,9 +206,14 @@ module pcu_top #(
   logic [1:0][71:0] pad_dq_o, pad_dq_t, pad_dq_i;
 
   for (genvar channel = 0; channel < 2; channel++) begin : sram
+    logic controller_rst;
+
+    reset_tap sram_reset (.clk(sram_clk), .rst_request(sram_rst_request), .chains(sram_rst_chains),
+                          .rst(controller_rst));
+
     /* verilator lint_off PINCONNECTEMPTY */
     sram_ctrl #(.TAG_W(1), .FILL_WORDS(SRAM_FILL_WORDS)) controller (
-      .sram_clk, .sram_clk_out, .rst(sram_rst), .scrub_step(sram_scrub_step[channel]),
+      .sram_clk, .sram_clk_out, .rst(controller_rst), .scrub_step(sram_scrub_step[channel]),
       .req_valid(req_valid[channel]), .req_ready(req_ready[channel]), .req_write(req_write[channel]),
       .req_addr(req_addr[channel]), .req_code(req_code[channel]), .req_tag(1'b0),
       .rsp_valid(rsp_valid[channel]), .rsp_code(rsp_code[channel]), .rsp_single(),
@@ -245,7 +265,8 @@ module pcu_top #(
   logic             frame_drop_sram_reset_core, frame_drop_core_held, splitter_mismatch;
 
   splitter_unit splitter (
-    .sram_clk, .sram_rst, .core_clk, .sram_power_rst, .core_rst, .core_power_rst,
+    .sram_clk, .sram_rst_request, .sram_rst_chains, .sram_power_rst_request, .sram_power_rst_chains,
+    .core_clk, .core_rst_request, .core_rst_chains, .core_power_rst_request, .core_power_rst_chains,
     .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data,
     .req_valid, .req_ready, .req_write, .req_addr, .req_code, .rsp_valid, .rsp_code, .rsp_double,
     .fill_busy, .cb_we, .cb_addr, .cb_code,
@@ -281,13 +302,20 @@ module pcu_top #(
   logic [5:0][9:0]  engine_read_addr;
 
   for (genvar index = 0; index < 6; index++) begin : engines
+    logic engine_sram_rst, engine_core_rst;
+
+    reset_tap sram_reset (.clk(sram_clk), .rst_request(sram_rst_request), .chains(sram_rst_chains),
+                          .rst(engine_sram_rst));
+    reset_tap core_reset (.clk(core_clk), .rst_request(core_rst_request), .chains(core_rst_chains),
+                          .rst(engine_core_rst));
+
     /* verilator lint_off PINCONNECTEMPTY */
     engine coder (
-      .sram_clk, .sram_rst, .cb_we(cb_we[index]), .cb_addr, .cb_code,
+      .sram_clk, .sram_rst(engine_sram_rst), .cb_we(cb_we[index]), .cb_addr, .cb_code,
       .cb_scrub_step(cb_scrub_step[index]), .cb_err_single(cb_err_single[index]),
       .cb_err_double(cb_err_double[index]), .cb_err_addr(cb_err_addr[index]), .cb_scrub_wrap(),
       .cb_mismatch(cb_mismatch[index]),
-      .core_clk, .core_rst, .start_valid(start_valid[index]), .start_ready(start_ready[index]),
+      .core_clk, .core_rst(engine_core_rst), .start_valid(start_valid[index]), .start_ready(start_ready[index]),
       .start_buf, .start_slot, .start_hdr, .buf_free(buf_free[index]), .buf_free_id(buf_free_id[index]),
       .done_valid(done_valid[index]), .done_slot(done_slot[index]), .done_hdr(done_hdr[index]),
       .done_crc(done_crc[index]), .rb_we(rb_we[index]), .rb_slot(rb_slot[index]),
@@ -310,10 +338,14 @@ module pcu_top #(
   logic [8:0]  reorder_double_addr;
   logic [4:0]  last_double_slot;
   logic [8:0]  last_double_addr;
+  logic        reorder_rst;
+
+  reset_tap reorder_core_reset (.clk(core_clk), .rst_request(core_rst_request), .chains(core_rst_chains),
+                                .rst(reorder_rst));
 
   /* verilator lint_off PINCONNECTEMPTY */
   reorder_buf reorder (
-    .clk(core_clk), .rst(core_rst), .rb_we, .rb_slot, .rb_addr, .rb_code,
+    .clk(core_clk), .rst(reorder_rst), .rb_we, .rb_slot, .rb_addr, .rb_code,
     .rd_en, .rd_slot, .rd_addr, .rd_valid, .rd_data, .rd_double,
     .scrub_step(reorder_scrub_step), .scrub_wrap(), .err_single_count(reorder_single_count),
     .err_double_count(reorder_double_count), .err_double(reorder_double),
@@ -330,10 +362,14 @@ module pcu_top #(
   logic        stitcher_scrub_step, stitcher_err_single, stitcher_err_double;
   logic [8:0]  stitcher_err_addr;
   logic        frame_drop_stitcher, stitcher_mismatch;
+  logic        stitch_rst;
+
+  reset_tap stitch_core_reset (.clk(core_clk), .rst_request(core_rst_request), .chains(core_rst_chains),
+                               .rst(stitch_rst));
 
   /* verilator lint_off PINCONNECTEMPTY */
   stitcher stitch (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(stitch_rst),
     .oq_valid, .oq_ready, .oq_data, .done_valid, .done_slot, .done_hdr, .done_crc,
     .rd_en, .rd_slot, .rd_addr, .rd_valid, .rd_data, .rd_double, .free_valid, .free_slot,
     .tx_valid, .tx_ready(tx_ready_core), .tx_code, .tx_flush,
@@ -358,7 +394,7 @@ module pcu_top #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   tx_link transmitter (
-    .core_clk, .core_rst, .tx_valid, .tx_ready(tx_ready_core), .tx_code, .tx_flush,
+    .core_clk, .core_rst_request, .core_rst_chains, .tx_valid, .tx_ready(tx_ready_core), .tx_code, .tx_flush,
     .training(tx_training), .high_water_clear(tx_high_water_clear), .scrub_step(tx_scrub_step),
     .scrub_wrap(), .scrub_single(tx_scrub_single), .scrub_double(tx_scrub_double),
     .scrub_addr(tx_scrub_addr), .fifo_level(tx_fifo_level), .high_water(tx_high_water),
@@ -378,14 +414,22 @@ module pcu_top #(
   logic [3:0] link_lock_lost, link_framing_error;
   logic       frame_accepted, frame_drop_slot, frame_drop_sram_reset, frame_drop_core_reset, frame_drop_tx;
   logic [1:0] tx_err_single, tx_err_double;
+  logic       events_ingest_rst, events_core_rst, events_sram_power_rst;
+
+  reset_tap events_ingest_reset (.clk(ingest_clk), .rst_request(ingest_rst_request), .chains(ingest_rst_chains),
+                                 .rst(events_ingest_rst));
+  reset_tap events_core_reset (.clk(core_clk), .rst_request(core_rst_request), .chains(core_rst_chains),
+                               .rst(events_core_rst));
+  reset_tap events_sram_power_reset (.clk(sram_clk), .rst_request(sram_power_rst_request),
+                                     .chains(sram_power_rst_chains), .rst(events_sram_power_rst));
 
   pcu_events events (
-    .ingest_clk, .ingest_rst, .lock_lost_count, .framing_error_count,
+    .ingest_clk, .ingest_rst(events_ingest_rst), .lock_lost_count, .framing_error_count,
     .link_lock_lost, .link_framing_error,
-    .core_clk, .core_rst, .frame_accepted_core, .frame_drop_slot_core, .frame_drop_sram_reset_core,
+    .core_clk, .core_rst(events_core_rst), .frame_accepted_core, .frame_drop_slot_core, .frame_drop_sram_reset_core,
     .frame_drop_core_held, .frame_drop_stitcher, .frame_drop_flush(tx_frame_dropped), .frame_drop_tx,
     .tx_single_errors, .tx_double_errors, .tx_err_single, .tx_err_double,
-    .sram_clk, .sram_power_rst, .frame_drop_core_writer, .frame_accepted, .frame_drop_slot,
+    .sram_clk, .sram_power_rst(events_sram_power_rst), .frame_drop_core_writer, .frame_accepted, .frame_drop_slot,
     .frame_drop_sram_reset, .frame_drop_core_reset
   );
 
@@ -431,10 +475,21 @@ module pcu_top #(
   // REGISTER BUS
   // ==========================================================================
   logic irq_pull;
+  logic registers_core_rst, registers_core_hard_rst, registers_ingest_rst, registers_sram_rst;
+
+  reset_tap registers_core_reset (.clk(core_clk), .rst_request(core_rst_request), .chains(core_rst_chains),
+                                  .rst(registers_core_rst));
+  reset_tap registers_core_hard_reset (.clk(core_clk), .rst_request(core_hard_rst_request),
+                                       .chains(core_hard_rst_chains), .rst(registers_core_hard_rst));
+  reset_tap registers_ingest_reset (.clk(ingest_clk), .rst_request(ingest_rst_request),
+                                    .chains(ingest_rst_chains), .rst(registers_ingest_rst));
+  reset_tap registers_sram_reset (.clk(sram_clk), .rst_request(sram_rst_request), .chains(sram_rst_chains),
+                                  .rst(registers_sram_rst));
 
   /* verilator lint_off PINCONNECTEMPTY */
   reg_bus registers (
-    .core_clk, .core_rst, .core_hard_rst, .ingest_clk, .ingest_rst, .sram_clk, .sram_rst,
+    .core_clk, .core_rst(registers_core_rst), .core_hard_rst(registers_core_hard_rst), .ingest_clk,
+    .ingest_rst(registers_ingest_rst), .sram_clk, .sram_rst(registers_sram_rst),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_pull,
     .soft_rst_core, .soft_rst_ingest, .soft_rst_sram, .soft_rst_tx, .soft_rst_link,
     .link_config_valid(), .acq_enable, .acq_start, .acq_stop, .link_mask, .frame_length, .frame_class,
@@ -466,7 +521,8 @@ module pcu_top #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_status;
-  assign unused_status = ^{lb_scrub_wrap, tx_scrub_single, tx_scrub_double, power_up, reset_mismatch, tx_div_clk};
+  assign unused_status = ^{lb_scrub_wrap, tx_scrub_single, tx_scrub_double, power_up, reset_mismatch, tx_div_clk,
+                           ingest_rst, sram_rst, core_rst};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

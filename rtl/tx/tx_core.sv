@@ -4,7 +4,8 @@ module tx_core
 (
   // CORE CLOCK DOMAIN
   input  logic        core_clk,
-  input  logic        core_rst,
+  input  logic        core_rst_request,  // asynchronous request of the core_clk reset
+  input  logic [2:0]  core_rst_chains,   // raw chain ends of its synchronizer
   input  logic        tx_valid,
   output logic        tx_ready,
   input  logic [71:0] tx_code,
@@ -42,16 +43,33 @@ module tx_core
   input  logic        mm_ready           // asynchronous
 );
 
-  // GEARING AND TX_CLK RESET
-  logic gearing_mismatch;
-  logic tx_rst;
+  // CORE_CLK RESETS
+  logic core_rst, fifo_write_rst;
+
+  reset_tap packet_reset (.clk(core_clk), .rst_request(core_rst_request), .chains(core_rst_chains),
+                          .rst(core_rst));
+  reset_tap fifo_write_reset (.clk(core_clk), .rst_request(core_rst_request), .chains(core_rst_chains),
+                              .rst(fifo_write_rst));
+
+  // GEARING AND TX_CLK RESETS
+  logic       gearing_mismatch;
+  logic       tx_request;
+  logic [2:0] tx_chains;
+  logic       tx_rst, fifo_read_rst;
 
   tx_gearing gearing (
     .core_clk, .tx_rst_in, .eclk_stop, .gearing_reset, .ready(gearing_ready),
     .mismatch(gearing_mismatch)
   );
 
-  reset_sync tx_reset (.clk(tx_clk), .rst_in(tx_rst_in || !gearing_ready), .rst_out(tx_rst));
+  assign tx_request = tx_rst_in || !gearing_ready;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  reset_sync tx_reset (.clk(tx_clk), .rst_in(tx_request), .rst_out(), .chains(tx_chains));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  reset_tap framer_reset (.clk(tx_clk), .rst_request(tx_request), .chains(tx_chains), .rst(tx_rst));
+  reset_tap fifo_read_reset (.clk(tx_clk), .rst_request(tx_request), .chains(tx_chains), .rst(fifo_read_rst));
 
   // FIFO
   logic        push;
@@ -64,11 +82,11 @@ module tx_core
 
   /* verilator lint_off PINCONNECTEMPTY */
   ecc_fifo_dc #(.DEPTH(1024)) fifo (
-    .wclk(core_clk), .wrst(core_rst), .in_valid(tx_valid), .in_ready(tx_ready), .in_code(tx_code),
+    .wclk(core_clk), .wrst(fifo_write_rst), .in_valid(tx_valid), .in_ready(tx_ready), .in_code(tx_code),
     .level(fifo_level), .high_water, .high_water_clear, .scrub_step,
     .err_single(scrub_single), .err_double(scrub_double), .err_addr(scrub_addr), .scrub_wrap,
     .wmismatch(fifo_wmismatch),
-    .rclk(tx_clk), .rrst(tx_rst), .out_valid(fifo_valid), .out_ready(fifo_ready), .out_code(fifo_code),
+    .rclk(tx_clk), .rrst(fifo_read_rst), .out_valid(fifo_valid), .out_ready(fifo_ready), .out_code(fifo_code),
     .out_single(), .out_double(fifo_double),
     .rd_err_single(read_single), .rd_err_double(read_double_tx), .rd_err_addr(),
     .rmismatch(fifo_rmismatch)

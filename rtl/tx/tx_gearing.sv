@@ -26,7 +26,9 @@ module tx_gearing #(
   // RESET
   logic rst;
 
-  reset_sync sequence_reset (.clk(core_clk), .rst_in(tx_rst_in), .rst_out(rst));
+  /* verilator lint_off PINCONNECTEMPTY */
+  reset_sync sequence_reset (.clk(core_clk), .rst_in(tx_rst_in), .rst_out(rst), .chains());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // STATE
   logic [2:0][CW+2:0] state_d, state_q;

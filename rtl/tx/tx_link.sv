@@ -2,7 +2,8 @@
 module tx_link (
   // CORE CLOCK DOMAIN
   input  logic        core_clk,
-  input  logic        core_rst,
+  input  logic        core_rst_request,  // asynchronous request of the core_clk reset
+  input  logic [2:0]  core_rst_chains,   // raw chain ends of its synchronizer
   input  logic        tx_valid,
   output logic        tx_ready,
   input  logic [71:0] tx_code,
@@ -45,7 +46,7 @@ module tx_link (
   logic gearing_reset;
 
   tx_core core (
-    .core_clk, .core_rst, .tx_valid, .tx_ready, .tx_code, .tx_flush, .training,
+    .core_clk, .core_rst_request, .core_rst_chains, .tx_valid, .tx_ready, .tx_code, .tx_flush, .training,
     .high_water_clear, .scrub_step, .scrub_wrap, .scrub_single, .scrub_double, .scrub_addr,
     .fifo_level, .high_water, .data_packets, .idle_packets, .training_packets,
     .single_errors, .double_errors, .read_double, .frame_sent, .frame_dropped, .training_active, .link_ready, .gearing_ready,

@@ -21,9 +21,9 @@ LINT_TOPS := ecc_bram secded_enc secded_dec tmr_vote tmr_reg tmr_counter tmr_fif
 CLOCK_PAIRS := 12.5:6.667 6.667:12.5 11.111:6.667 6.667:11.111 11.111:7.143 7.143:11.111
 PHASES      ?= 60
 
-.PHONY: test lint secded tmr fifo pause ram bank synth negative ooc clean
+.PHONY: test lint secded tmr fifo pause ram bank reset_tap synth negative ooc clean
 
-test: lint secded tmr fifo pause ram bank synth negative
+test: lint secded tmr fifo pause ram bank reset_tap synth negative
 	@echo "PASS make test in tb/common"
 
 $(BUILD):
@@ -99,6 +99,29 @@ $(BUILD)/obj_bank/Vtb_ecc_ram_bank: $(RTL) $(SIM) $(TB_DIR)/tb_ecc_ram_bank.sv |
 
 bank: $(BUILD)/obj_bank/Vtb_ecc_ram_bank
 	$(BUILD)/obj_bank/Vtb_ecc_ram_bank | grep -E "PASS|FAIL"
+
+# RESET TAP
+# One build for each tap length. Every build is also run with the same flop upset in
+# two copies, which must fail, or the upsets never reached the tap.
+TAP_STAGES := 1 2 3
+
+$(BUILD)/obj_tap_%/Vtb_reset_tap: $(RTL) $(SIM) $(TB_DIR)/tb_reset_tap.sv | $(BUILD)
+	$(VERILATE) --Mdir $(BUILD)/obj_tap_$* --top-module tb_reset_tap -GSTAGES=$* \
+	  $(RTL) $(SIM) $(TB_DIR)/tb_reset_tap.sv > $(BUILD)/obj_tap_$*.log 2>&1
+
+reset_tap: $(foreach stages,$(TAP_STAGES),$(BUILD)/obj_tap_$(stages)/Vtb_reset_tap)
+	failed=0; for stages in $(TAP_STAGES); do \
+	  log=$(BUILD)/reset_tap_$$stages.log; double=$(BUILD)/reset_tap_double_$$stages.log; \
+	  $(BUILD)/obj_tap_$$stages/Vtb_reset_tap > $$log 2>&1 || failed=1; \
+	  awk '/^FAIL / && !/tb_reset_tap/ && shown++ < 5' $$log; grep -E "^(PASS|FAIL) tb_reset_tap" $$log || true; \
+	  grep -q "^PASS tb_reset_tap STAGES=$$stages" $$log || failed=1; \
+	  if $(BUILD)/obj_tap_$$stages/Vtb_reset_tap +double_upset > $$double 2>&1; then failed=1; fi; \
+	  if grep -q "^FAIL tb_reset_tap STAGES=$$stages" $$double; then \
+	    echo "PASS reset_tap STAGES=$$stages: the same flop upset in two copies was caught"; \
+	  else echo "FAIL reset_tap STAGES=$$stages: the same flop upset in two copies was not caught"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] || { echo "FAIL reset_tap"; exit 1; }
+	@echo "PASS reset_tap"
 
 # SYNTHESIS AND NETLIST CHECK
 # Every run reads with --best-effort-hierarchy. Without it read_slang flattens the design

@@ -59,8 +59,12 @@ module tb_link_rx_group;
   logic              sram_mismatch;
 
   /* verilator lint_off PINCONNECTEMPTY */
+  // The resets below stand for the synchronizers' chain ends, so every reset tap of the
+  // group releases two cycles after the testbench releases its reset.
   link_rx_group dut (
-    .ingest_clk, .ingest_rst, .ingest_power_rst, .sram_clk, .sram_rst, .link_clk, .link_rst,
+    .ingest_clk, .ingest_rst_request(ingest_rst), .ingest_rst_chains({3{ingest_rst}}),
+    .ingest_power_rst_request(ingest_power_rst), .ingest_power_rst_chains({3{ingest_power_rst}}),
+    .sram_clk, .sram_rst_request(sram_rst), .sram_rst_chains({3{sram_rst}}), .link_clk, .link_rst,
     .link_lane, .fe_sclk, .acq_enable, .acq_start, .acq_stop, .link_mask, .frame_length,
     .frame_class, .status_clear, .high_water_clear, .lb_scrub_step(4'h0),
     .sample_running, .acq_state, .frame_open, .link_locked, .link_aligned, .link_arrival,
@@ -210,7 +214,7 @@ module tb_link_rx_group;
 
   // Checked mid-cycle, away from the edge where the testbench changes the reset.
   always @(negedge sram_clk)
-    if (sram_rst && (lb_valid != 4'h0 || ev_valid))
+    if ((sram_rst || dut.events_read_rst) && (lb_valid != 4'h0 || ev_valid))
       fail($sformatf("valid driven while the SRAM side is in reset: %b %b", lb_valid, ev_valid));
 
   function automatic void take_event(input logic [31:0] data);
@@ -799,6 +803,7 @@ module tb_link_rx_group;
     resync_ingest = 1'b1;
     cycles(10);
     ingest_rst <= 1'b0;
+    wait (!dut.control_rst);
     acq_start  <= 1'b1;
     @(posedge ingest_clk) acq_start <= 1'b0;
     cycles(1);

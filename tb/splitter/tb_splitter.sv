@@ -338,8 +338,13 @@ module tb_splitter;
   logic [8:0]               splitter_err_addr;
   logic                     scrub_step = 1'b0;
 
+  // The hold is the reset request and the synchronized reset stands for the chain ends,
+  // so the unit's reset taps release two cycles after the testbench's reset.
   splitter_unit dut (
-    .sram_clk, .sram_rst, .sram_power_rst, .core_clk, .core_rst, .core_power_rst,
+    .sram_clk, .sram_rst_request(sram_hold), .sram_rst_chains({3{sram_rst}}),
+    .sram_power_rst_request(sram_power_rst), .sram_power_rst_chains({3{sram_power_rst}}),
+    .core_clk, .core_rst_request(core_hold), .core_rst_chains({3{core_rst}}),
+    .core_power_rst_request(core_power_rst), .core_power_rst_chains({3{core_power_rst}}),
     .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data,
     .req_valid(unit_req_valid), .req_ready(unit_req_ready), .req_write, .req_addr, .req_code,
     .rsp_valid, .rsp_code, .rsp_double, .fill_busy,
@@ -751,11 +756,12 @@ module tb_splitter;
   // PORT CHECKS IN RESET
   // ============================================================
   always @(posedge sram_clk)
-    if (sram_rst && (lb_ready != '0 || ev_ready || unit_req_valid != '0 || cb_we != '0))
+    if ((sram_rst || dut.writer_rst || dut.reader_rst)
+        && (lb_ready != '0 || ev_ready || unit_req_valid != '0 || cb_we != '0))
       fail("a port of the SRAM domain accepted or offered a transfer in reset");
 
   always @(posedge core_clk)
-    if (core_rst && (start_valid != '0 || oq_valid))
+    if ((core_rst || dut.scheduler_rst) && (start_valid != '0 || oq_valid))
       fail("a port of the core domain offered a transfer in reset");
 
   // ============================================================

@@ -39,8 +39,11 @@ module tb_tx_link;
   logic        lane_clock;
   logic        mm_ready, mm_ready_fast, mm_ready_lanes;
 
+  // core_rst stands for the request and the chain ends of the core_clk synchronizer, so
+  // the unit's reset taps release two cycles after it.
   tx_link dut (
-    .core_clk, .core_rst, .tx_valid, .tx_ready, .tx_code, .tx_flush, .training,
+    .core_clk, .core_rst_request(core_rst), .core_rst_chains({3{core_rst}}), .tx_valid, .tx_ready,
+    .tx_code, .tx_flush, .training,
     .high_water_clear, .scrub_step, .scrub_wrap, .scrub_single, .scrub_double, .scrub_addr,
     .fifo_level, .high_water, .data_packets, .idle_packets, .training_packets,
     .single_errors, .double_errors, .read_double, .frame_sent, .frame_dropped, .training_active,
@@ -216,7 +219,7 @@ module tb_tx_link;
   // PORT CHECKS
   // The write side takes nothing while its own domain is in reset.
   always @(posedge core_clk)
-    if (core_rst && tx_ready) fail("FIFO write side ready during its reset");
+    if ((core_rst || dut.core.fifo_write_rst) && tx_ready) fail("FIFO write side ready during its reset");
 
   int flush_cycles = 0;
   bit link_started = 1'b0;
@@ -604,7 +607,8 @@ module tb_tx_link;
       end
       wait_core(20);
       @(posedge core_clk) #1ns core_rst = 1'b0;
-      // Access in the first cycle after the reset ends
+      // Access in the first cycle after the unit's reset ends
+      wait (!dut.core.fifo_write_rst);
       @(posedge core_clk);
       if (tx_ready) fail("FIFO write side ready in the first cycle after the reset, locks_before the flush ends");
       if (!tx_flush) fail("no flush in the first cycle after the core_clk reset");
@@ -726,8 +730,8 @@ module tb_tx_link;
   endtask
 
   // UPSETS IN THE TRANSMITTER'S OWN COPIES
-  // One bit of one copy at a time, in every triplicated register, synchronizer and
-  // reset chain of rtl/tx. The traffic and the counters must come through unchanged.
+  // One bit of one copy at a time, in every triplicated register, synchronizer,
+  // reset chain and reset tap of rtl/tx. The traffic and the counters must come through unchanged.
   // With double_upset the same bit of two copies of the packet number is flipped,
   // which the voters cannot mask, and the test must fail.
 `define UPSET_COPY(path, bit_index) \
@@ -787,6 +791,10 @@ module tb_tx_link;
       17: `UPSET_COPY(dut.core.written_frames, $urandom_range(3, 0))
       18: `UPSET_COPY(dut.core.framer.accounted.core, $urandom_range(3, 0))
       19: `UPSET_COPY(dut.core.framer.frame_state.core, $urandom_range($bits(tx_pkg::frames_t) - 1, 0))
+      20: `UPSET_COPY(dut.core.packet_reset, $urandom_range(1, 0))
+      21: `UPSET_COPY(dut.core.fifo_write_reset, $urandom_range(1, 0))
+      22: `UPSET_COPY(dut.core.framer_reset, $urandom_range(1, 0))
+      23: `UPSET_COPY(dut.core.fifo_read_reset, $urandom_range(1, 0))
     endcase
     upsets++;
 `else
@@ -814,7 +822,7 @@ module tb_tx_link;
           upsets++;
 `endif
         end else begin
-          upset_one($urandom_range(19, 0), $urandom_range(2, 0));
+          upset_one($urandom_range(23, 0), $urandom_range(2, 0));
         end
       end
     join_none
