@@ -35,6 +35,16 @@ BOXES = {
     "sram1":       (91, 64, 124, 93, 2400, 4, ["sram[1].controller.", "pads_b."]),
 }
 
+# RESET TAPS
+# The reset taps of pcu_top sit beside their units but outside the units' instances.
+TAP_PREFIXES = {
+    "sram0": ["sram[0]."], "sram1": ["sram[1]."],
+    "engine0": ["engines[0]."], "engine1": ["engines[1]."], "engine2": ["engines[2]."],
+    "engine3": ["engines[3]."], "engine4": ["engines[4]."], "engine5": ["engines[5]."],
+    "reorder": ["reorder_"], "stitcher": ["stitch_"], "registers": ["registers_", "events_"],
+    "acquisition": ["links.control_", "links.events_"],
+}
+
 COPY = re.compile(r"^(?P<group>.*?)\.?tmr_copy(?P<copy>[012])\.")
 
 
@@ -95,7 +105,7 @@ def slice_tiles(box):
 def unit_of(cell_name):
     """Unit whose instance prefix starts the cell name, or None."""
     for name, entry in BOXES.items():
-        for prefix in entry[6]:
+        for prefix in entry[6] + TAP_PREFIXES.get(name, []):
             if cell_name.startswith(prefix):
                 return name
     return None
