@@ -93,7 +93,7 @@ Reports
    * - VERDICT
      - every failed condition, or one PASS line
 
-``build/flow/report/placement.png`` is a picture of the committed seed's placement, with the unit boxes outlined in black and their sub-boxes in dotted grey. It is drawn by ``scripts/placement_png.py`` without any plotting package and must stay under 200 KB. Each logic tile is a block of four by four pixels, slices A to D across, the two LUTs and then the two flip-flops down. A block RAM is a bar two tiles wide. Cells are coloured by unit, the same way as in the unit report, and units of the same kind differ in shade only.
+``build/flow/report/placement.png`` is a picture of the committed seed's placement, with the unit boxes outlined in black and the copy bands in dotted grey. It is drawn by ``scripts/placement_png.py`` without any plotting package and must stay under 200 KB. Each logic tile is a block of four by four pixels, slices A to D across, the two LUTs and then the two flip-flops down. A block RAM is a bar two tiles wide. Cells are coloured by unit, the same way as in the unit report, and units of the same kind differ in shade only.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ The check bounds the skew between the bits of a Gray-coded pointer only through 
 TMR placement
 ~~~~~~~~~~~~~
 
-``scripts/check_tmr_placement.py`` reads the routed JSON and the ``NEXTPNR_BEL`` of every flip-flop whose name carries ``tmr_copy<i>`` (the naming convention of the protection note). It fails unless every flip-flop of copy ``i`` sits in sub-box ``i`` of its unit, unless every copy of every protected register has at least one flip-flop, when a flip-flop has no placement, and when no protected register is found. The boxes are those of ``scripts/floorplan.py``, described in the floorplan note.
+``scripts/check_tmr_placement.py`` reads the routed JSON and the ``NEXTPNR_BEL`` of every flip-flop whose name carries ``tmr_copy<i>`` (the naming convention of the protection note). It fails unless every flip-flop of copy ``i`` sits in band ``i`` of its unit, unless every copy of every protected register has at least one flip-flop, when a flip-flop has no placement, and when no protected register is found. The bands are those of ``constraints/bands.json``, read through ``scripts/floorplan.py`` and described in the floorplan note.
 
 Verdict
 ~~~~~~~

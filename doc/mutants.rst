@@ -194,6 +194,6 @@ What is not covered
 
 - The link receiver, splitter, transmitter and top-level units have no rows yet, because their RTL was being changed when the table was drawn.
 - The makefile's flow settings have no rows, because only a full place and route would check them.
-- The floorplan check looks only for boxes outside the logic area, overlaps and empty sub-boxes. A box that shrinks or moves into free space passes it (a transmitter box starting at column 3 gives no problem), and only the placement check after a full run would see it.
+- The floorplan check looks only for boxes and bands outside the logic area, overlaps and bands without slices. A box or band that shrinks or moves into free space passes it (a transmitter box starting at column 3 gives no problem), and only the pre-place fill check or the placement check after a full run would see it. Rows m7 and m9 move boxes, which no longer decide where anything is placed.
 - The pin checker does not compare ``FREQUENCY NET`` statements with its own clock list. A core clock halved to 45 MHz passes ``check --lpf``, and only the comparison with the pin plan catches it.
 - Rows that follow a line whose text appears again elsewhere in the file rely on the occurrence index, which shifts if an identical line is added above.
