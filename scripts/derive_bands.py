@@ -12,11 +12,20 @@ import floorplan  # noqa: E402
 
 BEL = re.compile(r"^X(?P<x>\d+)/Y(?P<y>\d+)/")
 
+# PIN ANCHORS
+# Units with registers at their pins are centred at the pins instead, column and row of
+# the middle of the bank (doc/floorplan.rst, Where the pins are). These choose first.
+PIN_ANCHORS = {
+    "link0": (2, 36), "link1": (124, 36), "link2": (2, 55), "link3": (124, 55),
+    "transmitter": (2, 13), "sram0": (62, 2), "sram1": (108, 93),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Copy bands for the floorplan, centred where a placement "
                                                  "without the floorplan put each unit's protected registers.")
     parser.add_argument("placed", help="placed or routed JSON of a run without the floorplan")
+    parser.add_argument("--netlist", help="synthesized netlist to size the bands from, if not the placed one")
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", help="name of the run the placement comes from, for the file's record")
     args = parser.parse_args()
@@ -40,19 +49,55 @@ def main():
         spots[unit].append((int(match.group("x")), int(match.group("y"))))
         flops[(unit, key[1])] += 1
 
+    # A later netlist can size the bands while the placement still gives the centres.
+    if args.netlist:
+        with open(args.netlist) as handle:
+            netlist = json.load(handle)
+        modules = [module for module in netlist["modules"].values() if module.get("attributes", {}).get("top")]
+        if len(modules) != 1:
+            sys.exit("derive_bands: no single top module in the netlist")
+        # The copies are kept modules of their own, so their flip-flops are counted
+        # through the hierarchy.
+        definitions = netlist["modules"]
+        memo = {}
+
+        def flip_flops(module_name):
+            if module_name not in memo:
+                total = 0
+                for cell in definitions[module_name].get("cells", {}).values():
+                    if cell["type"] == "TRELLIS_FF":
+                        total += 1
+                    elif cell["type"] in definitions:
+                        total += flip_flops(cell["type"])
+                memo[module_name] = total
+            return memo[module_name]
+
+        flops = collections.Counter()
+        for name, cell in modules[0]["cells"].items():
+            key = floorplan.copy_of(name + ".")
+            if key is None or cell["type"] not in definitions:
+                continue
+            unit = floorplan.unit_of(name)
+            if unit is None:
+                sys.exit(f"derive_bands: {name} has no unit")
+            flops[(unit, key[1])] += flip_flops(cell["type"])
+        if not flops:
+            sys.exit("derive_bands: no copy instance found in the netlist")
+
     # Units with the most protected flip-flops choose first. A band that would overlap
     # one already taken moves to the nearest free spot, searched outward in rows and
     # columns.
     taken = set()
     bands = {}
-    order = sorted(floorplan.BOXES, key=lambda unit: -sum(flops[(unit, part)] for part in range(3)))
+    order = sorted(floorplan.BOXES, key=lambda unit: (unit not in PIN_ANCHORS,
+                                                      -sum(flops[(unit, part)] for part in range(3))))
     for unit in order:
         height = floorplan.STRIPE_ROWS[unit]
         largest = max(flops[(unit, part)] for part in range(3))
         width = math.ceil(largest / (floorplan.BAND_TARGET * floorplan.SLICE_SITES_PER_TILE * height))
         xs = sorted(x for x, _ in spots[unit])
         ys = sorted(y for _, y in spots[unit])
-        centre_x, centre_y = xs[len(xs) // 2], ys[len(ys) // 2]
+        centre_x, centre_y = PIN_ANCHORS.get(unit, (xs[len(xs) // 2], ys[len(ys) // 2]))
         rows = floorplan.slice_rows(*floorplan.DEVICE_Y)
         span = 3 * height + 2 * floorplan.BAND_GAP
         best = None

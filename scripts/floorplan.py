@@ -58,9 +58,9 @@ def slice_rows(y0, y1):
 # paths between copies stay short. Carry chains run along a row, so a band is as wide
 # as it must be and its height is set here.
 STRIPE_ROWS = {
-    "transmitter": 3, "stitcher": 2, "sram0": 1, "engine0": 1, "link0": 2, "reorder": 1,
-    "splitter": 4, "acquisition": 3, "engine1": 1, "link1": 2, "engine2": 1, "engine3": 1,
-    "link2": 2, "link3": 2, "registers": 3, "engine4": 1, "engine5": 1, "sram1": 1,
+    "transmitter": 6, "stitcher": 2, "sram0": 1, "engine0": 1, "link0": 4, "reorder": 1,
+    "splitter": 4, "acquisition": 3, "engine1": 1, "link1": 4, "engine2": 1, "engine3": 1,
+    "link2": 4, "link3": 4, "registers": 3, "engine4": 1, "engine5": 1, "sram1": 1,
 }
 BAND_GAP = 1
 
@@ -410,15 +410,17 @@ def apply(context):
     # A flip-flop paired with a LUT in a band must sit in that slice, whatever it is. A
     # copy's flip-flop that lands in another copy's band this way is reported here and by
     # the placement check.
-    foreign = 0
+    foreign = []
     for flop, lut in paired.items():
         region = target.get(lut)
         if region is not None and target.get(flop) != region:
             if flop in target:
-                foreign += 1
+                foreign.append(flop)
             target[flop] = region
     if foreign:
-        print(f"floorplan: {foreign} flip-flops follow a paired LUT into another copy's band")
+        print(f"floorplan: {len(foreign)} flip-flops follow a paired LUT into another copy's band")
+        for flop in sorted(foreign)[:20]:
+            print(f"floorplan: follows its LUT into {target[flop]}: {flop}")
 
     free_cells = 0
     for cell_name, cell in context.cells:
