@@ -56,33 +56,30 @@ def main():
         modules = [module for module in netlist["modules"].values() if module.get("attributes", {}).get("top")]
         if len(modules) != 1:
             sys.exit("derive_bands: no single top module in the netlist")
-        # The copies are kept modules of their own, so their flip-flops are counted
-        # through the hierarchy.
+        # The copies are kept modules of their own, so the flip-flops are named by
+        # walking the hierarchy, as nextpnr names them after flattening.
         definitions = netlist["modules"]
-        memo = {}
-
-        def flip_flops(module_name):
-            if module_name not in memo:
-                total = 0
-                for cell in definitions[module_name].get("cells", {}).values():
-                    if cell["type"] == "TRELLIS_FF":
-                        total += 1
-                    elif cell["type"] in definitions:
-                        total += flip_flops(cell["type"])
-                memo[module_name] = total
-            return memo[module_name]
-
         flops = collections.Counter()
-        for name, cell in modules[0]["cells"].items():
-            key = floorplan.copy_of(name + ".")
-            if key is None or cell["type"] not in definitions:
-                continue
-            unit = floorplan.unit_of(name)
-            if unit is None:
-                sys.exit(f"derive_bands: {name} has no unit")
-            flops[(unit, key[1])] += flip_flops(cell["type"])
+
+        def walk(module_name, prefix):
+            for cell_name, cell in definitions[module_name].get("cells", {}).items():
+                full = prefix + cell_name
+                inner = definitions.get(cell["type"])
+                if inner is not None and not inner.get("attributes", {}).get("blackbox"):
+                    walk(cell["type"], full + ".")
+                    continue
+                key = floorplan.protected_copy(full, cell["type"])
+                if key is None:
+                    continue
+                unit = floorplan.unit_of(full)
+                if unit is None:
+                    sys.exit(f"derive_bands: {full} has no unit")
+                flops[(unit, key[1])] += 1
+
+        top_name = next(name for name, module in definitions.items() if module.get("attributes", {}).get("top"))
+        walk(top_name, "")
         if not flops:
-            sys.exit("derive_bands: no copy instance found in the netlist")
+            sys.exit("derive_bands: no protected flip-flop found in the netlist")
 
     # Units with the most protected flip-flops choose first. A band that would overlap
     # one already taken moves to the nearest free spot, searched outward in rows and
