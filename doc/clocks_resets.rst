@@ -373,7 +373,7 @@ The voted output of a domain's ``reset_sync`` drives no unit. Every unit takes e
 
 - A tap asserts with the request, asynchronously, like the synchronizer.
 - A tap releases exactly two cycles after the second chain, which is two cycles after the voted ``rst_out``. Every tap fed by the same chains releases on the same edge, so the units of a domain still leave reset together.
-- A single upset in a tap flip-flop, or in one chain, never changes a tap's output.
+- A single upset in a tap flip-flop never changes a tap's output. An upset in one chain is outvoted too, except in the one cycle in which the chains disagree after metastability. It then moves the vote, and every tap of the domain releases one cycle earlier or later, together, as a different metastable outcome would.
 - A unit never takes one domain reset both from a tap and from the voted output, because the two release two cycles apart. Where this plan or a unit note speaks of the first cycle after a reset, it means the first cycle after the unit's own tap has released.
 
 Where one unit has parts that are placed apart, each part has its own tap:

@@ -209,6 +209,81 @@ The specification was reviewed again after it had been written, against the requ
      - One value each, stated once: event kinds in the data path note, the scrub pace and SRAM step (1.6 µs, a pass in 1.68 s) in the protection note, the training bit and the empty mask in the host interface, the clamp floor of 512 in the formats. Some unit notes still repeat an older value and are listed in the known issues.
      - Reading only
 
+Review of the timing and floorplan changes
+------------------------------------------
+
+The reset taps, the SRAM controller's skid, the stitcher's order stage and the copy bands were reviewed from the requirements and the changed sections of the specification only. Smaller wording points of that review were fixed in the text and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R4-1
+     - The bands of the stitcher (31 columns by 2 rows) and the SRAM controllers (41 by 1) were drawn from the netlist before the stitcher's order stage and the controller's skid. The stitcher's copies then need 396 of 496 flip-flop sites, above the 70% at which the pre-place script stops nextpnr.
+     - high
+     - ``scripts/derive_bands.py --netlist`` sizes the bands from the netlist to be placed, walking the kept hierarchy, and the committed bands come from the netlist of commit ``2d11819``.
+     - Pre-place fill check of the full run ``runs/full/2026-12-21-c`` (no problems on four seeds)
+   * - R4-2
+     - A counter whose next value comes from one adder feeds all three copies from one carry chain. The packer puts the chain in a slice with the flip-flops of whichever copy it meets first, bit by bit, so some bits of two copies land in one band.
+     - high
+     - The transmitter's status counters form their next value in each copy. The pre-place log names every flip-flop that follows a paired LUT into another band, and the TMR placement check fails on it. Other counters with the shared next state are open until a run names them.
+     - TMR placement check of ``runs/full/2026-12-21-c``
+   * - R4-3
+     - A band's LUT sites are open to any logic, so the voter of another copy can be placed there, and a defect in that band then reaches two copies on one edge.
+     - medium
+     - Open. Only flip-flop sites are reserved.
+     - None
+   * - R4-4
+     - The bands of link receivers 0 and 2 and SRAM controller A were drawn where a free placement put them, far from their pins, so the ring write and the command path to the address pads would cross the die in one cycle.
+     - high
+     - Units with registers at their pins (link receivers, transmitter, SRAM controllers) are centred at their banks.
+     - Band table in the floorplan note; ``fe_clk`` and ``sram_clk`` figures of ``runs/full/2026-12-21-c``
+   * - R4-5
+     - Bound B5 (a reset request reaching a tap no later than the synchronizer) is required, but no flow step checks it, and it does not say which of the three chains it is measured against.
+     - medium
+     - Open.
+     - None
+   * - R4-6
+     - The taps of pcu_top did not start with the instance prefix of any unit, so the pre-place script would stop on them as protected cells without a unit.
+     - high
+     - The floorplan maps the taps' names to the units they serve.
+     - Pre-place step of ``runs/full/2026-12-21-c``
+   * - R4-7
+     - A runt pulse on a PLL lock output can set the taps of some units and not the synchronizer, so part of a domain resets alone. Before the taps, the request reached only the three chains.
+     - medium
+     - Open.
+     - None
+   * - R4-8
+     - Nothing bounds the release net from a tap's voter to loads far from it, such as pad registers.
+     - low
+     - Open. nextpnr times the set/reset input as a setup check within the clock.
+     - Whole-design timing reports
+   * - R4-9
+     - The testbench records the voted domain resets, which fall two cycles before any tap, so a transfer offered in the first cycle after a reset is timed against the wrong edge.
+     - low
+     - Open.
+     - None
+   * - R4-10
+     - The SRAM controller's scrub stage list and race table disagree for a traffic write taken eight cycles after the walker's read, and the rule that the scrub holds the skid's head at most two cycles in a row conflicts with the late force flag.
+     - low
+     - Open. The data are right in either order.
+     - ``tb/sram`` race cases
+   * - R4-11
+     - The SRAM scrub with the skid has stalls that the protocol's scrub model does not contain, and it counts a single error at a different stage.
+     - medium
+     - Open.
+     - None
+   * - R4-12
+     - The order stage takes the stitcher further over its LUT budget (4,831 against 3,800 in its note).
+     - low
+     - Open, in the README's LUT list.
+     - Unit report of ``make synth``
+
 Findings from verification and implementation
 ---------------------------------------------
 
@@ -248,3 +323,18 @@ These came from running the checks on the design, not from reading the plan.
      - high
      - Every unit, and every part of a unit placed apart, takes each domain reset from a ``reset_tap`` of its own. The tap registers the synchronizer's three chain ends for two cycles and votes them beside its loads, so the release crosses the die only as registered chain ends (clock and reset plan, section Resets).
      - ``tb/common: reset_tap``; every unit testbench and the ``tb/top`` runs with each domain reset alone. The next whole-design place and route has not been run.
+   * - V-6
+     - With the copies bound to sub-boxes, the static placer never finished its strict legalisation in four full runs. It does not see regions while it solves, and its legaliser searches for a site at random outward from the solver's spot, so a cell bound far from that spot takes millions of tries.
+     - high
+     - The pre-place script places the copy cells itself in bands, checking each site with nextpnr, and keeps other flip-flops off the bands (floorplan note, Pre-place script).
+     - Six placements of the netlist of commit ``3e4dd95`` legalised; the full run ``runs/full/2026-12-21-c``
+   * - V-7
+     - In the full run without the floorplan, the worst ``sram_clk`` path (14.9 ns against 6.67) ran from the frame writer's state through the SRAM controller's ready, which depended on ``req_write`` in the same cycle, into the chunk reader's and writer's next state and a link buffer's drain register.
+     - high
+     - ``req_ready`` is a registered output behind a two-entry skid at the controller's port (SRAM controller note, Normal operation).
+     - ``tb/sram: port`` and the other ``tb/sram`` runs; ``runs/full/2026-12-21-c``
+   * - V-8
+     - The worst ``core_clk`` path on three of four seeds (13.4 to 15.6 ns against 11.1) ran from the splitter scheduler through the stitcher's queue pop and back into the scheduler in one cycle.
+     - high
+     - The stitcher takes the order queue through a two-entry stage of its own, so ``oq_ready`` comes from a register. The engines' start, done and free handshakes were registered as well.
+     - ``tb/stitcher: queue_rate`` and the planted faults ``skid_lost`` and ``half_rate_queue``; ``runs/full/2026-12-21-c``

@@ -249,7 +249,7 @@ Clock crossings and resets
 
 ``sync_bit`` carries ``async_reg`` and ``keep`` on its stages, and its stages are named ``sync_stage``, so a constraint script can find every first stage. ``reset_sync`` holds three chains of ``STAGES`` flip-flops that are set asynchronously by ``rst_in`` and shift in zeros. The output is the vote of the three chain ends, so an upset in one chain never asserts the domain reset. The chains may release one cycle apart after metastability, and the voted output then follows the second chain. It changes only just after a clock edge, and a two-of-three majority with one input changing is glitch-free.
 
-The chain ends also leave ``reset_sync`` raw on ``chains``, for the ``reset_tap`` of every unit in the domain. A tap holds three shift registers of ``STAGES`` flip-flops. Each copy is set asynchronously by ``rst_request``, the same request the synchronizer takes, and shifts in its own vote of the three chains on every edge. ``rst`` is the vote of the three last stages, so it asserts with the request and releases exactly ``STAGES`` cycles after the second chain, on the same edge in every tap of the domain. An upset in one chain is outvoted at the input of every copy, and an upset in one tap flip-flop changes one copy only, so neither reaches ``rst``.
+The chain ends also leave ``reset_sync`` raw on ``chains``, for the ``reset_tap`` of every unit in the domain. A tap holds three shift registers of ``STAGES`` flip-flops. Each copy is set asynchronously by ``rst_request``, the same request the synchronizer takes, and shifts in its own vote of the three chains on every edge. ``rst`` is the vote of the three last stages, so it asserts with the request and releases exactly ``STAGES`` cycles after the second chain, on the same edge in every tap of the domain. An upset in one tap flip-flop changes one copy only and never reaches ``rst``. An upset in one chain is outvoted at the input of every copy while the chains agree. In the one cycle in which they disagree after metastability it moves the vote itself, and every tap of the domain releases one cycle earlier or later, together.
 
 The vote at each copy's input is needed because the chains may release a cycle apart after metastability. With chain ``i`` alone shifted into copy ``i``, the copies would disagree for that cycle, and an upset in a tap flip-flop within it would move ``rst`` by a cycle. Each copy keeps its own voter, so a transient in one of them is outvoted as well. Each copy sits in its own kept hierarchy, because the three copies of a tap and the taps of a domain have identical inputs and synthesis would otherwise merge them. The clock and reset plan describes where the taps sit and bounds the request's skew against the chains (B5).
 
