@@ -25,7 +25,7 @@ STAGES = [
     ("stitcher", "make -C tb/stitcher test", 1800),
     ("transmitter", "make -C tb/tx test", 1800),
     ("register-bus", "make -C tb/regbus test", 1800),
-    ("splitter", "make -C tb/splitter test", 1800),
+    ("splitter", "make -C tb/splitter -j3 test", 1800),
     ("top-level", "make -C tb/top test JOBS=3", 2700),
     ("planted-faults", "python3 scripts/mutants.py selftest && python3 scripts/mutants.py run --jobs 2", 2400),
     ("flow", "make lint && make synth && make pack-only", 3600),

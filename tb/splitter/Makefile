@@ -21,8 +21,9 @@ CI_TESTS   := smoke mixed rate sram_reset core_reset ingest_reset pause double_e
               tc_slot_reset_first_cycle_after tc_dispatch_buffer_not_filled tc_dispatch_cut_frame \
               tc_dispatch_slot_freed_after_read
 FULL_TESTS := rate_full span_full sram_reset core_reset
+MUTANTS    := policy rank gap rewind ecc expected held held_route
 
-.PHONY: test full lint span upset negative $(addprefix ci-,$(CI_TESTS)) $(addprefix full-,$(FULL_TESTS)) clean
+.PHONY: test full lint span upset negative $(addprefix mutant-,$(MUTANTS)) $(addprefix ci-,$(CI_TESTS)) $(addprefix full-,$(FULL_TESTS)) clean
 
 test: lint span upset $(addprefix ci-,$(CI_TESTS)) negative
 	@echo "splitter: all CI tests passed"
@@ -96,16 +97,26 @@ define mutant
 	@echo "caught: $(1)"
 endef
 
-negative:
-	$(call mutant,policy,"s/legal\[slot\] = !busy\[slot\] && .*;/legal[slot] = !busy[slot];/",splitter_pkg.sv,tc_slot_grant_channel_of_oldest,channel of the oldest unread frame)
-	$(call mutant,rank,$(RANK_EDIT),frame_writer_next.sv,tc_slot_lock_loss_filler,written at slot offset)
-	$(call mutant,gap,"s/first\[9:0\] <= block/first[9:0] < block/",splitter_pkg.sv,tc_slot_lock_loss_filler,gap flag)
-	$(call mutant,rewind,"s/next.buffer_free\[{back\[4:2\]$(comma) back\[0\]}\] = 1'b1;/;/",splitter_next.sv,tc_dispatch_cut_frame,at rest)
-	$(call mutant,ecc,"s/start_hdr  = {1'b0$(comma) message_data\[0\]/start_hdr  = {1'b0$(comma) 1'b0/",splitter.sv,double_error,ecc flag)
-	$(call mutant,expected,$(EXPECTED_EDIT),splitter.sv,core_reset,counted as SRAM drops)
-	$(call mutant,held,$(HELD_EDIT),splitter_next.sv,core_reset,without a count)
-	$(call mutant,held_route,$(HELD_ROUTE_EDIT),splitter_next.sv,core_reset,counted as held at the core reset)
+# Each planted fault is a target of its own, so make -j builds them side by side.
+negative: $(addprefix mutant-,$(MUTANTS))
 	@echo "PASS every planted fault caught"
+
+mutant-policy:
+	$(call mutant,policy,"s/legal\[slot\] = !busy\[slot\] && .*;/legal[slot] = !busy[slot];/",splitter_pkg.sv,tc_slot_grant_channel_of_oldest,channel of the oldest unread frame)
+mutant-rank:
+	$(call mutant,rank,$(RANK_EDIT),frame_writer_next.sv,tc_slot_lock_loss_filler,written at slot offset)
+mutant-gap:
+	$(call mutant,gap,"s/first\[9:0\] <= block/first[9:0] < block/",splitter_pkg.sv,tc_slot_lock_loss_filler,gap flag)
+mutant-rewind:
+	$(call mutant,rewind,"s/next.buffer_free\[{back\[4:2\]$(comma) back\[0\]}\] = 1'b1;/;/",splitter_next.sv,tc_dispatch_cut_frame,at rest)
+mutant-ecc:
+	$(call mutant,ecc,"s/start_hdr  = {1'b0$(comma) message_data\[0\]/start_hdr  = {1'b0$(comma) 1'b0/",splitter.sv,double_error,ecc flag)
+mutant-expected:
+	$(call mutant,expected,$(EXPECTED_EDIT),splitter.sv,core_reset,counted as SRAM drops)
+mutant-held:
+	$(call mutant,held,$(HELD_EDIT),splitter_next.sv,core_reset,without a count)
+mutant-held_route:
+	$(call mutant,held_route,$(HELD_ROUTE_EDIT),splitter_next.sv,core_reset,counted as held at the core reset)
 
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/full $(BUILD)/*.log
