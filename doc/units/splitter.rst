@@ -34,6 +34,13 @@ protection primitives document, section Delay lines and shared next state. The n
 logic of each module is three to four times the size of its register, and three copies of
 it took half of the unit's LUTs.
 
+Every register of the unit with one next value is built as ``tmr_state_reg``, three
+``tmr_reg_copy`` loaded with the same value. Its disagreement monitor compares the copies in
+groups of 16 bits, registers the groups and ORs them a cycle later, so ``mismatch`` pulses
+two cycles after an upset, once for each cycle in which the copies differ. A monitor over the
+writer's whole state in one cycle is a tree of six or more LUT levels, deeper than the state
+paths it watches.
+
 Normal operation
 ----------------
 
@@ -41,8 +48,9 @@ Frames and slots
 ~~~~~~~~~~~~~~~~
 
 The writer takes a frame open event only when it holds no frame. It gives the frame the
-next frame number, sends ``SLOT_REQUEST`` with the number, mask and class, and waits. The
-words wait in the link buffers meanwhile. The splitter answers with a grant or a deny
+next frame number, sends ``SLOT_REQUEST`` with the number, mask and class, and waits. Each
+link's intake may take the frame's first word meanwhile, and the other words wait in the
+link buffers. The splitter answers with a grant or a deny
 through the command queue, and the reader hands the answer to the writer from registers.
 After a grant the writer writes exactly ``L`` words of every link in the mask into the
 slot, and after a deny it takes and discards the same words. It then sends
@@ -53,15 +61,67 @@ The open length is clamped again in the writer to ``512 * floor(1024 / n)`` for 
 ``n`` links, so no frame can leave its slot whatever the register file sends. A close event
 can only shorten the frame.
 
-The writer offers the links one a cycle in turn. A link that gives a word rests for a cycle
-while its remaining room is worked out again, so a link drains at up to 75 Mword/s alone
-and at 37.5 Mword/s with four links busy. Room is registered only for the link whose turn
-comes next, so each link decides its own take and increments its own count. A word goes to
-slot offset ``512 * (n * (t div 512) + r) + t mod 512`` (the data formats document, section Frame in an
-SRAM slot). A taken word waits in a triplicated request register for its port, so the link
-buffer handshake never waits on the SRAM. The address and the codeword beside it are loaded
-in every cycle in which no request is held, whether a word is taken or not, and the chunk
-number of every link is worked out from its count a cycle later.
+Intakes
+~~~~~~~
+
+Every link has an intake register of one codeword in the writer, and the event queue has
+one of one event. ``lb_ready`` and ``ev_ready`` are the vote of a triplicated register of
+ready flags, one LUT from its flip-flops, so nothing of the writer's next state, the reader
+or the SRAM ports reaches the read side of a link buffer or of the event queue in the same
+cycle. An intake takes a word on the same voted flag, so it agrees with the buffer on every
+transfer. The flags are loaded from the
+writer's next state: an intake asks for a word only while it will be empty and the frame
+needs more words of its link than the link has given, counted as words leave the intake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Link buffer port
+     - Intake
+   * - 1
+     - ``lb_ready`` and ``lb_valid``, the word leaves the buffer
+     - empty
+   * - 2
+     - ``lb_ready`` low
+     - holds the word, and gives it on if its link has the turn
+   * - 3
+     - ``lb_ready`` again if the word was given on in cycle 2
+     - empty
+
+The writer offers the intakes to the SRAM one a cycle in turn, over the links of the mask.
+A link drains at up to 75 Mword/s alone or with one other link, 50 Mword/s with three and
+37.5 Mword/s with four, one word a cycle in all, as before. A word given on goes to one of
+two request entries, which go to the SRAM port in order. The intakes only need to know
+whether both entries are held, which is a register, so neither the intakes nor the link
+buffers ever wait on the SRAM port's ready in the same cycle. The entry to be loaded next
+takes the address and codeword of the link whose turn it is in every cycle, whether a word
+is given or not. A word goes to slot offset ``512 * (n * (t div 512) + r) + t mod 512`` (the
+data formats document, section Frame in an SRAM slot). Each link keeps its word in the
+block and its chunk, which starts at its rank ``r`` and grows by ``n`` at the end of each
+block, so no multiplier or adder of the count sits in the address.
+
+Each link also keeps the number of its words the frame still needs, less one, as a count
+that falls by one for each word given on. The intake's ready flag is worked out from flags
+of that count a cycle old, asking for two words left where the intake holds one or gave one
+in the last cycle. Nothing is taken in the cycle after the length or the counts are loaded.
+
+Events
+~~~~~~
+
+An event is taken into the intake and decoded there in two registered steps: its kind, the
+clamp for its links and the compare of a close event's length with the frame's. The writer
+decides what to do with an event, and which message to load, on every second cycle, and
+carries the decision out in the next, so no decision sees the state half way through the
+last one. A frame is set up in the cycle after its open event is taken, from the event still
+in the intake, and takes its number then. An event therefore takes four cycles or more,
+against one before, which the event queue of eight entries absorbs. A frame has at most one
+open, one close and four gap events.
+
+A close event that shortens the frame stops the intakes. Once no intake holds a word, the
+periods it takes off are subtracted from each link's count in turn, eight steps a link, so a
+count never needs two adders in one cycle. A close event of the open length, the normal
+case, takes nothing off.
 
 Gap events are passed on as ``GAP`` messages with the links and the time block of the
 first filler period. The splitter keeps the first filler block of every link in the frame
@@ -87,10 +147,24 @@ chunk's channel, then ``m`` responses into buffer ``b`` of engine ``e`` through 
 with the OR of the responses' double-error flags. The reader takes a read off the command
 queue as it starts it, so a slot answer behind it reaches the writer at once.
 
-The reader starts no chunk on a channel while the writer holds a slot of it. A chunk
-already started keeps its channel until its last read is taken, and the writer's requests
-on that channel wait meanwhile. The splitter keeps one read in flight, so the reader never
-holds more than one chunk and a slot answer never waits behind a read in the command queue.
+The reader starts no chunk on a channel while the writer holds a slot or a request entry of
+it. A chunk already started keeps its channel until its last read is taken, and the writer's
+requests on that channel wait meanwhile. The splitter keeps one read in flight, so the
+reader never holds more than one chunk and a slot answer never waits behind a read in the
+command queue.
+
+Both sides look at each other through registers a cycle old, and the rules above still hold
+because each side's own change is one cycle ahead of what the other sees:
+
+- The reader's lease on a channel is set with its first read and dropped a cycle after its
+  last, so the port is idle for that cycle.
+- The writer offers a request only while its channel was free a cycle ago. A lease can only
+  start while the writer, a cycle ago as the reader sees it, held neither the slot's
+  channel nor a request, and a request needs a cycle in the writing mode first.
+- The reader sees the writer's ``connected`` flag a cycle late, so it may issue one more
+  read of a chunk that it then aborts.
+- The last read of a chunk is known a read ahead, from a count of the reads still to come,
+  and the drain ends a cycle after the last response is in.
 
 Dispatch and engine starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,7 +178,13 @@ sends ``CHUNK_READ`` with the slot, chunk number, words less one, engine and buf
 
 The chunk number in ``CHUNK_READ`` is counted up by one per chunk dispatched and cleared at
 every new record, which gives ``n * block + rank`` without a multiplier on the record
-latch. When ``CHUNK_READY`` arrives, the splitter starts the engine with the header template:
+latch. Whether a chunk is the last of its block and of its frame is found a step before it
+is used, from the record in the latch: for a fill while its gap word is read, and for a
+dispatch in a check step after the record is read, so a dispatch takes one step more. The
+flag that the ring of records is full is a cycle old, which is safe because the tail only
+moves on in steps after which no request is looked at in the next cycle.
+
+When ``CHUNK_READY`` arrives, the splitter starts the engine with the header template:
 ``link`` of the chunk's rank, ``periods`` of its block, ``gap`` from the record and ``ecc``
 from the message. The start is held until ``start_ready``.
 
@@ -204,14 +284,19 @@ anything decodes it, so the queue's read multiplexer and output voter end at a r
   core cycle more, which is small beside the two or more steps of every message. The head
   is emptied when the splitter drops an SRAM epoch, and nothing is loaded from then until it
   sees ``sram_up`` again, so the rest of that epoch is left to the queue's own flush as
-  before.
-- The reader loads its head register when it is empty or in the cycle in which it pops the
-  head, so back-to-back commands keep their rate. The reader still takes a command a cycle
-  before it pops it.
-- The writer loads its message register only when it is empty, so the queue's
-  ``in_ready`` stays off the event and frame paths. Consecutive messages are one cycle
-  further apart. The reader's hand-over is registered in the writer before it takes part
-  in the arbitration, so ``CHUNK_READY`` is loaded a cycle after the reader asks.
+  before. Whether the head may load is registered a cycle ahead from the next state, so the
+  queue's ``out_ready`` leaves a register.
+- The reader pops the queue only while a landing register and its head register are both
+  empty. The landing register takes the queue's output in every cycle, and the head takes
+  the landing register in the cycle after a pop, so neither sees the queue's read
+  multiplexer in the cycle of a decode. A command waits three cycles or more in the reader.
+  The splitter keeps at most one read and one answer in the queue, so the rate does not
+  matter.
+- The writer decides on a message only in every second cycle and loads it in the next. Its
+  message register is loaded only when empty, so the queue's ``in_ready`` stays off the
+  event and frame paths. Consecutive messages are at least two cycles apart. The reader's
+  hand-over is registered in the writer before it takes part and goes first, so
+  ``CHUNK_READY`` is loaded two or three cycles after the reader asks.
 
 The protocol note has separate queues for the writer's requests and the reader's
 completions, and for grants and reads. We share one queue each way. A completion never
@@ -239,7 +324,10 @@ Drops, pauses and errors
 - A frame that the ingest side loses without a close event, which only an ingest reset
   does, is cut by the writer when the next open event arrives. The cut falls at the last
   period every link has written, the shortest link's count, and the frame ends with the
-  ``reset`` flag. Until that open event the frame holds its slot.
+  ``reset`` flag. Until that open event the frame holds its slot. The intakes stop at the
+  open event, and the shortest link is looked for once none holds a word, eight steps a
+  link. A word an intake took before the ingest reset belongs to the lost frame and is
+  written with it.
 
 Resets
 ------
@@ -319,8 +407,10 @@ This pulse and the one on ``frame_drop_sram_reset`` can come in the same cycle. 
 core reset before the count is empty loses the rest of it, which can only happen within
 31 cycles of the splitter coming up.
 
-An open event in the first cycle after ``sram_rst`` ends is taken at once. The domain is not
-up yet, so the frame is discarded and keeps its number.
+``lb_ready`` and ``ev_ready`` leave registers that ``sram_rst`` clears, so they rise in the
+second cycle after the reset ends. An open event waiting in the first cycle is taken then.
+The domain is not up yet, so the frame is discarded and keeps its number. An event or word
+held in an intake when ``sram_rst`` rises is lost with the flush of its queue.
 
 Later change: a second frame class
 ----------------------------------
@@ -435,8 +525,8 @@ Sizes and rates
   started on the new slot's channel, at most 512 reads or 3.4 µs.
 - Four links need 80 Mword/s, 53% of a channel at one write a cycle. The controller's scrub
   takes 2 cycles in 240 (one step every 1.6 µs, the protection note's Scrub pace).
-- The reader moves a chunk in ``m + 9`` cycles of reads and responses plus about 30 cycles
-  for the hand-over and the next read command, 3.6 µs for a full chunk, 142 Mword/s. The
+- The reader moves a chunk in ``m + 9`` cycles of reads and responses plus about 34 cycles
+  for the hand-over and the next read command, 3.7 µs for a full chunk, 138 Mword/s. The
   engines need 80 Mword/s on average.
 - One read in flight and two buffers per engine keep every engine fed: an engine codes a
   chunk in at least 2,112 core cycles (23.5 µs), and the reader refills six buffers in
@@ -498,18 +588,23 @@ shared and the records moved into one RAM.
      - 3,898
      - 2
 
-Placed alone, the unit takes 7,713 TRELLIS_COMB and 4,254 TRELLIS_FF (12,770 and 4,626
+Placed alone, the unit takes 8,739 TRELLIS_COMB and 6,089 TRELLIS_FF (12,770 and 4,626
 before). The registered queue heads, the per-link counters and chunk numbers and the other
 timing changes cost 712 TRELLIS_COMB and 356 TRELLIS_FF of that (Frame writer and splitter
-out of context, section Timing), and the per-part figures in the table above are from before
-them. That is still above the 4,500 LUTs of the specification's unit table. What remains is
-mostly the price of the protection and of the two queues:
+out of context, section Timing), and the intakes with the rest of the 200 MHz work another
+1,101 TRELLIS_COMB and 1,819 TRELLIS_FF (Frame writer and splitter out of context, section
+Intakes and sram_clk). The writer's state grew from 243 to 640 bits, most of it registered
+compares, counts and addresses formed a cycle ahead, each in three copies. The per-part
+figures in the table above are from before both. That is well above the 4,500 LUTs of the
+specification's unit table. What remains is mostly the price of the protection and of the
+two queues:
 
 - The voters and the disagreement monitors cost about two LUTs for every protected bit, and
-  the unit holds 776 bits of its own outside the queues, so about 1,700 LUTs.
+  the unit holds 1,238 bits of its own outside the queues, so about 2,500 LUTs.
 - The two queues take 1,371 LUTs, most of it three storage copies with their read
   multiplexers and monitors.
-- The three next-state cones take about 1,900 LUTs (writer 782, reader 131, scheduler 962).
+- The three next-state cones took about 1,900 LUTs before the intakes (writer 782, reader
+  131, scheduler 962).
 - The record RAM with its decoder and walker takes 556.
 
 Protected state
@@ -521,27 +616,34 @@ Protected state
    * - Register
      - Bits
      - Next value
-   * - writer state (``frame_writer.control_state``): handshakes, mode, frame flags, links
-       in the mask, four link counts, room, round-robin link, four chunk numbers, request
-       register, hand-over flag, message register
-     - 238
+   * - writer state (``frame_writer.control_state``): handshakes, event intake and its
+       decode, decisions, mode, frame flags, trim and search, links in the mask, intake
+       flags, four link counts, words and chunks, turn, request entries and their
+       addresses, hand-over flag, message register
+     - 640
+     - once from one vote
+   * - intake ready flags (``frame_writer.intake``), voted to ``lb_ready`` and ``ev_ready``
+     - 5
      - once from one vote
    * - frame number (``frame_writer.frame_number``)
      - 32
      - once from one vote
-   * - reader state (``chunk_reader.control_state``): phase, channel lease, chunk read in
-       hand, counts, slot answer, chunk buffer write enable and address
-     - 72
+   * - reader state (``chunk_reader.control_state``): phase, channel lease, head flags, chunk
+       read in hand, counts, slot answer, chunk buffer write enable and address
+     - 83
      - once from one vote
+   * - command landing register (``chunk_reader.command_landing``)
+     - 26
+     - delay line of the queue's output
    * - command queue head (``chunk_reader.command_head``)
-     - 27
+     - 26
      - once from one vote
    * - scheduler state (``splitter.control_state``): handshakes, step, ring and pointers,
-       cut point, slot table, buffer frees, counters
-     - 198
+       cut point, slot table, buffer frees, counters, flags found a step ahead
+     - 211
      - once from one vote
-   * - message queue head (``splitter.message_head``)
-     - 41
+   * - message queue head (``splitter.message_head``) and its load gate
+     - 42
      - once from one vote
    * - expected frame number (``splitter.frame_expected``)
      - 32
@@ -564,15 +666,21 @@ Protected state
 
 Not triplicated, with the reason:
 
-- The codeword beside the request register, the chunk buffer codeword and the written
-  record word. Each carries its own check bits, or in the record word's case the check bits
-  and parity formed before the register, so an upset is a single error for the next reader.
-- The monitor pulses.
+- The codewords in the four intakes and beside the two request entries, the chunk buffer
+  codeword and the written record word. Each carries its own check bits, so an upset is a
+  single error for the next reader. The record word's check bits and overall parity are
+  registered in four parts each, one for each quarter of the data, all formed before the
+  register, and the parity is taken from the data alone. An upset in any of these flips one
+  bit of the word.
+- The monitor pulses and the monitors' group registers.
 
 An upset in any one register copy is outvoted on the next edge and repaired there, because
 every copy loads the one next value. A transient in a next-state cone or in a voter is not
 covered, since that logic exists once. The ports were already driven from one copy's logic
 before, so this adds the state paths to what was already single.
+
+The intake ready flags are voted like every other protected register, so an upset in one
+copy of a flag is outvoted before it reaches a port or an intake.
 
 Verification
 ------------
@@ -602,14 +710,19 @@ behavioural engines and a behavioural stitcher. It checks:
      - What it covers
    * - ``span`` (writer alone)
      - every link count at its clamp, the last word at slot offset 524,287 (523,775 for
-       three links), a request past the clamp cut to it, an open event in the first cycle
-       after the reset
+       three links), a request past the clamp cut to it, an open event waiting in the first
+       cycle after the reset and taken in the second, the drain rate of every link count
+       (75 Mword/s a link for one and two links, one word a cycle in all for three and four)
    * - ``smoke``, ``mixed``
      - four links, then every mask from 1 to 4 links, short and stopped frames, class 1,
        filler from periods 5, 777 and 1024
    * - ``rate``
      - DR-1 at CI size: four links back to back with the writer's channel held for 10 µs at
        a frame switch, high-water mark below 512
+   * - ``stop_backlog``
+     - a frame of four links stopped at period 1,000 of 2,048 while the writer's channel is
+       held, so the close event shortens a frame whose words still wait in the buffers and
+       the counts are trimmed with words left to take
    * - ``sram_reset``, ``core_reset``, ``ingest_reset``
      - each reset alone in mid-traffic. After the core reset every frame taken by the writer
        must be sent or counted exactly once, the writer must count one frame, the splitter
@@ -622,8 +735,10 @@ behavioural engines and a behavioural stitcher. It checks:
      - output paused until frames are denied, a double error in an SRAM word
    * - ``upset``
      - one bit of one copy of every protected register class (including the record latches,
-       the record RAM request and the two queue heads), queue entry and record RAM word,
-       every 300 to 1,500 cycles during traffic
+       the record RAM request, the two queue heads, the command landing register and copies
+       1 and 2 of the intake ready flags), queue entry and record RAM word, every 300 to
+       1,500 cycles during traffic. Copy 0 of the ready flags is left out, see Protected
+       state
    * - ``tc_*``
      - the directed tests of the protocol note that concern this unit, under their names
 
@@ -649,7 +764,9 @@ frames lost with the records at a core reset, and those frames counted on
 
 Not covered: the order queue against the real stitcher, the chunk buffers against the real
 engines, an SRAM reset in every cycle of the protocol (the resets land at a few chosen
-points), and the TMR check of the placed netlist at the top level.
+points), the TMR check of the placed netlist at the top level, and words of the next frame reaching an intake before a close event that
+shortens the frame is decided, which the link receivers rule out with 32 idle periods after
+a stop.
 
 Deviations
 ----------

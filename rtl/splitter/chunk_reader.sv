@@ -43,53 +43,50 @@ module chunk_reader
   reader_t [2:0] state_stored;
   reader_t       view, state_next;
   logic          issue;
-  logic          command_valid;
   logic [COMMAND_W-1:0] command;
-  logic [1:0]    state_mismatch;
+  logic [2:0]    state_mismatch;
 
   chunk_reader_next next_state (
-    .current(view), .connected, .command_valid, .command,
+    .current(view), .connected, .queue_valid, .command,
     .writer_writing, .port_ready(read_ready), .response_valid(rsp_valid),
     .response_double(rsp_double), .ready_grant,
     .next(state_next), .read_valid(issue)
   );
 
-  tmr_reg #(.W($bits(reader_t)), .RESET_VALUE(READER_RESET), .VOTE(1'b0)) control_state (
-    .clk(sram_clk), .rst(sram_rst), .d({3{state_next}}), .q(state_stored),
-    .mismatch(state_mismatch[0])
+  tmr_state_reg #(.W($bits(reader_t)), .RESET_VALUE(READER_RESET)) control_state (
+    .clk(sram_clk), .rst(sram_rst), .d(state_next), .q(state_stored), .mismatch(state_mismatch[0])
   );
 
   tmr_vote #(.W($bits(reader_t))) state_vote (
     .a(state_stored[0]), .b(state_stored[1]), .c(state_stored[2]), .y(view)
   );
 
-  // COMMAND QUEUE HEAD
-  // The head is registered before it is decoded, which keeps the queue's read multiplexer
-  // and voter off the reader's paths. A command taken is dropped from the head a cycle
-  // later, when the reader's pop falls due.
-  logic [2:0][COMMAND_W:0] head_stored;
-  logic [COMMAND_W:0]      head_now, head_next;
-  logic                    head_take;
+  // COMMAND HEAD
+  // The landing register takes the queue's output every cycle, so it is a delay line with
+  // no hold. The head loads from it in the cycle after a pop and holds until the command
+  // is taken. Neither sees the queue's read multiplexer in the same cycle as a decode.
+  logic [2:0][COMMAND_W-1:0] landing_stored, head_stored;
+  logic [COMMAND_W-1:0]      landed, head_next;
 
-  assign head_take = queue_valid && (!command_valid || view.popping);
-
-  always_comb begin
-    head_next = head_now;
-    if (head_take)         head_next = {1'b1, queue_data};
-    else if (view.popping) head_next[COMMAND_W] = 1'b0;
-  end
-
-  tmr_reg #(.W(COMMAND_W + 1), .VOTE(1'b0)) command_head (
-    .clk(sram_clk), .rst(sram_rst), .d({3{head_next}}), .q(head_stored),
-    .mismatch(state_mismatch[1])
+  tmr_state_reg #(.W(COMMAND_W)) command_landing (
+    .clk(sram_clk), .rst(sram_rst), .d(queue_data), .q(landing_stored), .mismatch(state_mismatch[1])
   );
 
-  tmr_vote #(.W(COMMAND_W + 1)) head_vote (
-    .a(head_stored[0]), .b(head_stored[1]), .c(head_stored[2]), .y(head_now)
+  tmr_vote #(.W(COMMAND_W)) landing_vote (
+    .a(landing_stored[0]), .b(landing_stored[1]), .c(landing_stored[2]), .y(landed)
   );
 
-  assign {command_valid, command} = head_now;
-  assign queue_ready = head_take && !sram_rst;
+  assign head_next = view.landing ? landed : command;
+
+  tmr_state_reg #(.W(COMMAND_W)) command_head (
+    .clk(sram_clk), .rst(sram_rst), .d(head_next), .q(head_stored), .mismatch(state_mismatch[2])
+  );
+
+  tmr_vote #(.W(COMMAND_W)) head_vote (
+    .a(head_stored[0]), .b(head_stored[1]), .c(head_stored[2]), .y(command)
+  );
+
+  assign queue_ready = view.head_open;
   assign mismatch    = |state_mismatch;
 
   // PORTS
@@ -100,7 +97,7 @@ module chunk_reader
   assign answer_valid   = view.answer && !sram_rst;
   assign answer_deny    = view.answer_deny;
   assign answer_slot    = view.answer_slot;
-  assign ready_request  = view.phase == PHASE_REPORT && connected && !sram_rst;
+  assign ready_request  = view.reporting && connected && !sram_rst;
   assign ready_ecc      = view.ecc;
 
   // CHUNK BUFFER WRITE

@@ -56,26 +56,27 @@ module frame_writer
   // One next-state cone, fed by one vote of the three copies, loads all three. Three
   // cones would cost four times the register, and an upset in a copy is still outvoted
   // on the next edge.
-  writer_t [2:0]      state_stored;
-  writer_t            view, state_next;
+  writer_t [2:0]       state_stored;
+  writer_t             view, state_next;
   logic    [2:0][31:0] frame_stored;
-  logic    [31:0]     frame_now, frame_next, frame_hold;
-  logic    [1:0]      port_ready;
-  logic    [1:0]      state_mismatch;
-  logic               event_take, lost;
-  logic    [LINKS-1:0] word_take;
+  logic    [31:0]      frame_now, frame_next, frame_hold;
+  logic    [2:0][LINKS:0] intake_stored;
+  logic    [LINKS:0]   intake_ready, intake_next;
+  logic    [LINKS-1:0] intake_voted;
+  logic    [2:0]       state_mismatch;
+  logic                lost;
 
   frame_writer_next next_state (
-    .current(view), .frame_now,
-    .event_valid(ev_valid), .event_data(ev_data), .word_valid(lb_valid), .port_ready,
+    .current(view), .frame_now, .intake_ready, .intake_voted,
+    .event_valid(ev_valid), .event_data(ev_data), .word_valid(lb_valid),
+    .request_ready(req_ready), .read_lease,
     .message_ready, .ready_request, .ready_ecc, .answer_valid, .answer_deny, .answer_slot,
     .fill_busy, .core_up, .core_ack,
-    .next(state_next), .frame_next, .event_take, .word_take, .lost
+    .next(state_next), .intake_next, .frame_next, .lost
   );
 
-  tmr_reg #(.W($bits(writer_t)), .RESET_VALUE(WRITER_RESET), .VOTE(1'b0)) control_state (
-    .clk(sram_clk), .rst(sram_rst), .d({3{state_next}}), .q(state_stored),
-    .mismatch(state_mismatch[0])
+  tmr_state_reg #(.W($bits(writer_t)), .RESET_VALUE(WRITER_RESET)) control_state (
+    .clk(sram_clk), .rst(sram_rst), .d(state_next), .q(state_stored), .mismatch(state_mismatch[0])
   );
 
   tmr_vote #(.W($bits(writer_t))) state_vote (
@@ -92,48 +93,75 @@ module frame_writer
   // While the domain is in reset no event is taken, so the numbers hold.
   assign frame_hold = sram_rst ? frame_now : frame_next;
 
-  tmr_reg #(.W(32), .VOTE(1'b0)) frame_number (
-    .clk(sram_clk), .rst(sram_power_rst), .d({3{frame_hold}}), .q(frame_stored),
-    .mismatch(state_mismatch[1])
+  tmr_state_reg #(.W(32)) frame_number (
+    .clk(sram_clk), .rst(sram_power_rst), .d(frame_hold), .q(frame_stored), .mismatch(state_mismatch[1])
   );
 
   tmr_vote #(.W(32)) frame_vote (.a(frame_stored[0]), .b(frame_stored[1]), .c(frame_stored[2]), .y(frame_now));
 
-  assign mismatch = |state_mismatch;
+  // INTAKE READY FLAGS
+  // lb_ready and ev_ready are the vote of a triplicated register, one LUT from the
+  // flip-flops, so nothing of the writer's next state reaches the read side of a link
+  // buffer or of the event queue in the same cycle. The intakes take a word on the same
+  // voted flag, so they agree with the buffer on every transfer.
+  tmr_state_reg #(.W(LINKS + 1)) intake (
+    .clk(sram_clk), .rst(sram_rst), .d(intake_next), .q(intake_stored), .mismatch(state_mismatch[2])
+  );
+
+  tmr_vote #(.W(LINKS + 1)) intake_vote (
+    .a(intake_stored[0]), .b(intake_stored[1]), .c(intake_stored[2]), .y(intake_ready)
+  );
+
+  assign intake_voted = intake_ready[LINKS-1:0];
+  assign mismatch     = |state_mismatch;
 
   // WRITE DATA
-  // The codeword waits beside the triplicated request register. An upset in it is a
-  // single error in the SRAM, which every reader corrects. It is loaded whenever no
-  // request is held, taken or not, which keeps the take decision off its enable.
-  logic [71:0] write_code;
+  // Codewords are held once, in the intakes and beside the two request entries. An
+  // upset in one is a single error in the SRAM, which every reader corrects. The entry
+  // to be loaded next takes the offered codeword in every cycle until it is loaded, as
+  // its address does.
+  logic [LINKS-1:0][71:0] intake_code;
+  logic [1:0][71:0]       write_code;
+  logic [71:0]            offered_code;
 
   always_ff @(posedge sram_clk)
-    if (!view.request || port_ready[view.slot[1]]) write_code <= lb_code[view.link];
+    for (int link = 0; link < LINKS; link++)
+      if (intake_ready[link]) intake_code[link] <= lb_code[link];
+
+  always_comb begin
+    offered_code = '0;
+    for (int link = 0; link < LINKS; link++)
+      if (view.turn[link]) offered_code = offered_code | intake_code[link];
+  end
+
+  always_ff @(posedge sram_clk)
+    if (!view.both) write_code[view.put] <= offered_code;
 
   // ARBITERS
   // The reader starts no chunk on a channel the writer holds, but a chunk already
-  // started keeps its channel to the end of its burst.
+  // started keeps its channel to the end of its burst. The writer offers a request
+  // only while its channel is free, as it was a cycle ago, and the reader's lease
+  // ends a cycle after its last read, so the two never meet on a port.
   for (genvar channel = 0; channel < 2; channel++) begin : arbiter
     logic lent, writing;
 
     assign lent                    = read_lease[channel];
-    assign writing                 = view.request && view.slot[1] == 1'(channel);
-    assign port_ready[channel]     = req_ready[channel] && !lent;
-    assign writer_writing[channel] = view.mode == MODE_WRITE && view.slot[1] == 1'(channel);
+    assign writing                 = view.pending && view.channel_free && view.slot[1] == 1'(channel);
+    assign writer_writing[channel] = view.holding[channel];
     assign req_valid[channel]      = !sram_rst && (lent ? read_valid : writing);
     assign req_write[channel]      = !lent;
-    assign req_addr[channel]       = lent ? read_address : view.address;
-    assign req_code[channel]       = write_code;
+    assign req_addr[channel]       = lent ? read_address : {view.slot[0], view.address[view.get]};
+    assign req_code[channel]       = write_code[view.get];
   end
 
   assign read_ready = req_ready[read_channel];
 
   // PORTS
-  assign lb_ready      = sram_rst ? '0 : word_take;
-  assign ev_ready      = event_take && !sram_rst;
+  assign lb_ready      = intake_ready[LINKS-1:0];
+  assign ev_ready      = intake_ready[LINKS];
   assign message_valid = view.message_valid && !sram_rst;
   assign message_data  = view.message;
-  assign ready_grant   = view.ready_wait && connected && !view.message_valid && !sram_rst;
+  assign ready_grant   = view.send_ready && !sram_rst;
 
   // MONITOR PULSES
   always_ff @(posedge sram_clk or posedge sram_rst)

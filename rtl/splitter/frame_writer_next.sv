@@ -1,19 +1,20 @@
-// Next state of one copy of the frame writer.
+// Next state of the frame writer.
 module frame_writer_next
   import splitter_pkg::*;
 (
   input  writer_t               current,
   input  logic [31:0]           frame_now,       // number of the next frame start
+  input  logic [LINKS:0]        intake_ready,    // lb_ready and ev_ready as the ports see them
+  input  logic [LINKS-1:0]      intake_voted,    // the link flags, voted
 
   // FRAME EVENTS AND LINK BUFFERS
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  event_valid,
-  input  logic [31:0]           event_data,      // the end event's gap bits repeat the gap events
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]           event_data,
   input  logic [LINKS-1:0]      word_valid,
 
   // SRAM PORTS
-  input  logic [1:0]            port_ready,      // request ready and not lent to the reader
+  input  logic [1:0]            request_ready,
+  input  logic [1:0]            read_lease,      // one bit per channel
 
   // SPLITTER
   input  logic                  message_ready,
@@ -29,9 +30,8 @@ module frame_writer_next
   input  logic                  core_ack,        // synchronized
 
   output writer_t               next,
+  output logic [LINKS:0]        intake_next,
   output logic [31:0]           frame_next,
-  output logic                  event_take,
-  output logic [LINKS-1:0]      word_take,
   output logic                  lost
 );
 
@@ -43,26 +43,28 @@ module frame_writer_next
     return found;
   endfunction
 
+  // Clamp of the data formats document for 1 to 4 links, less one
+  localparam logic [3:0][19:0] CLAMP_LAST = {20'd131071, 20'd174591, 20'd262143, 20'd524287};
+
+  // DECISION NETS
+  // Kept, so that synthesis builds each from registers once and the wide next-state
+  // logic starts from them, not from a copy folded into its own cone.
+  (* keep *) logic [LINKS-1:0] consume;
+  (* keep *) logic             load;
+  (* keep *) logic             accept;
+  (* keep *) logic             core_lose;
+
   always_comb begin
-    logic        connected, core_down, active, hold;
-    logic        message_free, message_load;
-    logic [MESSAGE_W-1:0] message_data;
-    logic [2:0]  open_links;
-    logic [19:0] open_periods, close_periods, open_limit;
-    logic [3:0]  equal;
-    logic [1:0]  link;
-    logic [3:0]  room;
-    logic        accept, go, complete;
+    logic             core_down, decide, free, ready_want, event_ok, active, opening, trim, advance;
+    logic             aged, moving;
+    logic             event_capture, event_take, event_full;
+    logic [LINKS-1:0] capture, full;
+    logic [3:0]       new_mask;
+    logic [1:0]       search_link, trim_link;
+    logic [19:0]      decremented;
 
     next       = current;
     frame_next = frame_now;
-    event_take = 1'b0;
-    word_take  = '0;
-    lost       = 1'b0;
-
-    link   = current.link;
-    active = current.mode != MODE_IDLE;
-    hold   = 1'b0;
 
     // PEER HANDSHAKES
     // The domain opens once both fills are done and the splitter has dropped every
@@ -77,194 +79,283 @@ module frame_writer_next
     if (core_down) begin
       next.core_seen = 1'b0;
       next.sram_ack  = 1'b1;
-      if (current.mode == MODE_WAIT || current.mode == MODE_WRITE) begin
-        next.mode = MODE_DISCARD;
-        lost      = 1'b1;
-      end
     end else if (!current.core_seen && current.core_up) begin
       next.core_seen = 1'b1;
       next.sram_ack  = 1'b0;
     end
-    connected      = current.connected;
     next.connected = next.sram_up && next.core_seen && next.core_up;
 
-    // MESSAGE ARBITRATION
-    // Messages wait in a register for the queue. One is loaded a cycle, the reader's
-    // hand-over first. The register is loaded only when empty, which keeps the queue's
-    // ready off the event and frame paths. The hand-over is registered here before it
-    // takes part, which keeps the reader's phase off the same paths.
-    message_free    = !current.message_valid;
-    message_load    = 1'b0;
-    message_data    = '0;
-    next.ready_wait = ready_request && !(current.ready_wait && connected && message_free);
-    if (current.ready_wait && connected && message_free) begin
-      message_load = 1'b1;
-      message_data = {MESSAGE_READY, 37'd0, ready_ecc};
-      message_free = 1'b0;
+    // EVENT INTAKE
+    // The event is taken into a register whenever the port is ready and decoded there
+    // every cycle, in two registered stages, so the decisions below start from registers.
+    event_capture   = intake_ready[LINKS] && event_valid;
+    event_take      = current.take_request || current.take_discard || current.take_gap
+                   || current.take_drop || current.take_close;
+    event_full      = event_capture || (current.event_full && !event_take);
+    next.event_full = event_full;
+    aged            = current.event_full && !event_take;
+    if (intake_ready[LINKS]) next.event_word = event_data;
+    intake_next[LINKS] = !event_full;
+
+    // The clamps are 2^19, 2^18, 341 * 2^9 and 2^17 periods, so each compare is a few
+    // of the top bits.
+    next.is_open        = current.event_word[31:30] == EVENT_OPEN;
+    next.is_gap         = current.event_word[31:30] == EVENT_GAP;
+    next.is_close       = current.event_word[31:30] == EVENT_CLOSE;
+    next.event_links    = 5'b00001 << link_count(current.event_word[27:24]);
+    next.event_under[0] = !current.event_word[19];
+    next.event_under[1] = current.event_word[19:18] == 2'b00;
+    next.event_under[2] = current.event_word[19:9] < 11'd341;
+    next.event_under[3] = current.event_word[19:17] == 3'b000;
+    next.shorter        = current.event_word[19:0] < current.last;
+    next.cut_by         = current.last - current.event_word[19:0];
+
+    next.open_under = current.event_links[0];
+    next.open_clamp = {20{current.event_links[0]}};
+    for (int links = 1; links <= 4; links++) begin
+      next.open_under = next.open_under | (current.event_links[links] & current.event_under[links - 1]);
+      next.open_clamp = next.open_clamp | ({20{current.event_links[links]}} & CLAMP_LAST[links - 1]);
+    end
+    next.open_last = current.open_under ? current.event_word[19:0] : current.open_clamp;
+
+    // DECISIONS
+    // Taken on even cycles only and carried out on the odd cycle after, so no decision
+    // sees the state half way through the last one. The message register is free only
+    // when it is empty, and the reader's hand-over goes first.
+    next.beat  = !current.beat;
+    decide     = !current.beat;
+    active     = !current.idle;
+    free       = !current.message_valid;
+    ready_want = current.ready_wait && current.connected;
+    event_ok   = current.event_ok;
+
+    next.send_ready   = decide && ready_want && free;
+    next.take_request = event_ok && current.is_open && current.idle && current.connected && free
+                     && !ready_want;
+    next.take_discard = event_ok && current.is_open && current.idle && !current.connected;
+    next.take_drop    = event_ok && ((current.idle && !current.is_open)
+                                  || (active && !current.shrink && current.closing && !current.is_open)
+                                  || (active && !current.shrink && current.discarding && current.is_gap));
+    next.take_gap     = event_ok && current.is_gap && current.writing && !current.closing && !current.shrink
+                     && free && !ready_want;
+    next.take_close   = event_ok && current.is_close && active && !current.closing && !current.shrink;
+    next.start_cut    = event_ok && current.is_open && active && !current.closing && !current.shrink;
+    next.send_written = decide && current.finished && current.writing && !core_down && free && !ready_want;
+
+    next.ready_wait = ready_request && !next.send_ready && !current.send_ready;
+
+    // MODE
+    // A frame whose request is being sent when the splitter goes down is lost like one
+    // that waits for its answer.
+    core_lose       = core_down && (current.waiting || current.writing || current.take_request);
+    lost            = core_lose;
+    next.idle       = !core_lose && ((current.idle && !current.take_request && !current.take_discard)
+                                  || (current.writing && current.send_written)
+                                  || (current.discarding && current.finished));
+    next.waiting    = !core_lose && (current.take_request || (current.waiting && !answer_valid));
+    next.writing    = !core_lose && ((current.writing && !current.send_written)
+                                  || (current.waiting && answer_valid && !answer_deny));
+    next.discarding = core_lose || current.take_discard || (current.waiting && answer_valid && answer_deny)
+                   || (current.discarding && !current.finished);
+    if (current.waiting && answer_valid) next.slot = answer_slot;
+
+    // FRAME SET-UP
+    // The frame is set up in the cycle after its open event is taken, from the event
+    // and its decode still in the intake. It then takes a number.
+    new_mask    = current.event_word[27:24];
+    opening     = current.opened;
+    next.opened = current.take_request || current.take_discard;
+    moving      = opening;
+    if (opening) begin
+      frame_next     = frame_now + 32'd1;
+      next.mask      = new_mask;
+      next.links     = link_count(new_mask);
+      next.last      = current.open_last;
+      next.closing   = 1'b0;
+      next.shrink    = 1'b0;
+      next.done      = '0;
+      next.stopped   = 1'b0;
+      next.cut       = 1'b0;
+      next.latency   = 1'b0;
+      for (int index = 0; index < LINKS; index++) next.link_after[index] = next_link(new_mask, 2'(index));
     end
 
-    // EVENTS
-    // The lengths are compared less one, so no compare waits for an adder.
-    open_links    = link_count(event_data[27:24]);
-    open_limit    = length_limit(open_links);
-    open_periods  = (event_data[19:0] < open_limit) ? event_data[19:0] + 20'd1 : open_limit;
-    close_periods = event_data[19:0] + 20'd1;
+    // The turn follows the table of the mask. It may fall on links outside a new mask for
+    // a cycle after the set-up, whose intakes are empty.
+    next.link_next = current.link_after[current.link_next];
 
-    // The frame number moves on a cycle after its open event, from a register.
-    next.opened      = 1'b0;
-    if (current.opened) frame_next = frame_now + 32'd1;
-
-    if (!active) begin
-      if (event_valid && event_data[31:30] == EVENT_OPEN) begin
-        // Every frame start takes a number. One that finds the splitter or the SRAM
-        // domain down is discarded unannounced, and the splitter counts it from the gap.
-        if (!connected) begin
-          event_take = 1'b1;
-          next.mode  = MODE_DISCARD;
-        end else if (message_free) begin
-          event_take   = 1'b1;
-          message_load = 1'b1;
-          message_data = {MESSAGE_REQUEST, frame_now, event_data[27:24], event_data[23:22]};
-          next.mode    = MODE_WAIT;
-        end
-        if (event_take) begin
-          next.opened    = 1'b1;
-          next.mask      = event_data[27:24];
-          next.links     = open_links;
-          next.limit     = open_periods;
-          next.closing   = 1'b0;
-          next.finished  = 1'b0;
-          next.shrink    = 1'b0;
-          next.done      = '0;
-          next.stopped   = 1'b0;
-          next.cut       = 1'b0;
-          next.latency   = 1'b0;
-          next.count     = '0;
-          next.link      = next_link(event_data[27:24], 2'd3);
-          next.link_next = next_link(event_data[27:24], next_link(event_data[27:24], 2'd3));
-        end
-      end else if (event_valid) begin
-        event_take = 1'b1;               // gap or end of a frame the writer never had
+    // END AND CUT
+    // A close event that shortens the frame stops the intakes, and once no intake gives
+    // a word its periods are taken off each link's count in turn, through the load of the
+    // count, so the count never needs two adders in one cycle.
+    if (current.take_close) begin
+      next.closing = 1'b1;
+      next.stopped = current.event_word[29];
+      next.cut     = current.event_word[28];
+      next.latency = current.event_word[21];
+      if (current.shorter) begin
+        next.last     = current.event_word[19:0];
+        next.trimming = 1'b1;
+        next.trim_by  = current.cut_by;
+        next.step     = '0;
       end
-    end else if (!current.shrink && event_valid && event_data[31:30] == EVENT_OPEN && !current.closing) begin
-      // An open event before the end means the ingest side lost the frame, which only
-      // an ingest reset does. The frame is cut at the last period every link has written.
+    end
+
+    // Each count is loaded from one shared value, set a cycle ahead: the clamped length
+    // for every link as an open event is taken, and a link's trimmed count during a trim.
+    // The trim picks a link's count in one step and subtracts in the next. Its steps run
+    // on for a cycle after the last link, where nothing may be subtracted again.
+    trim_link      = current.step[4:3];
+    trim           = current.trimming && current.quiet;
+    next.load_link = '0;
+    next.trim_end  = trim && current.step == 6'd31;
+    if (current.take_request || current.take_discard) begin
+      next.load_link  = 4'hF;
+      next.load_value = current.open_last;
+    end else if (current.subtract) begin
+      next.load_link[trim_link] = 1'b1;
+      next.load_value           = current.search - current.trim_by;
+    end
+    next.subtract = trim && current.step[2:0] == 3'd0 && !current.step[5];
+    if (trim) next.step = current.step + 6'd1;
+    if (current.trim_end) begin
+      next.trimming = 1'b0;
+      moving        = 1'b1;
+    end
+
+    // An open event before the end means the ingest side lost the frame, which only an
+    // ingest reset does. The frame is cut at the last period every link has written.
+    if (current.start_cut) begin
       next.closing = 1'b1;
       next.cut     = 1'b1;
       next.shrink  = 1'b1;
       next.step    = '0;
-    end else if (current.shrink) begin
-      ;
-    end else if (event_valid && event_data[31:30] == EVENT_GAP) begin
-      // A gap waits for the slot answer, since the splitter has no record before it.
-      if (current.mode == MODE_DISCARD || current.closing) begin
-        event_take = 1'b1;
-      end else if (current.mode == MODE_WRITE && message_free) begin
-        event_take   = 1'b1;
-        message_load = 1'b1;
-        message_data = {MESSAGE_GAP, 24'd0, event_data[27:24], event_data[18:9]};
-        message_free = 1'b0;
-      end
-    end else if (event_valid && event_data[31:30] == EVENT_CLOSE) begin
-      event_take = 1'b1;
-      if (!current.closing) begin
-        next.closing = 1'b1;
-        next.stopped = event_data[29];
-        next.cut     = event_data[28];
-        next.latency = event_data[21];
-        if (event_data[19:0] < current.limit) next.limit = close_periods;
-      end
-    end
-
-    // SLOT ANSWER
-    if (answer_valid && current.mode == MODE_WAIT && !core_down) begin
-      next.mode = answer_deny ? MODE_DISCARD : MODE_WRITE;
-      next.slot = answer_slot;
-    end
-
-    // LINK WORDS
-    // The links are offered one a cycle in turn. A word taken waits in the request
-    // register for its port, so the link buffer handshake never waits on the SRAM. A
-    // link that gave a word rests a cycle while its room is worked out again.
-    // Only the round-robin link has room set, so each link decides its own take and
-    // increments its own count.
-    accept = current.request && port_ready[current.slot[1]];
-    go     = (current.mode == MODE_WRITE && (!current.request || accept)) || current.mode == MODE_DISCARD;
-    for (int index = 0; index < LINKS; index++) begin
-      word_take[index] = go && current.room[index] && word_valid[index];
-      if (word_take[index]) next.count[index] = current.count[index] + 20'd1;
-    end
-
-    // A held request blocks every take, so the request bit needs only whether a word is
-    // on offer. The address is loaded whenever the request register is free, taken or not,
-    // which keeps the take decision off its 20 bits. It means nothing while request is low.
-    next.request = (current.mode == MODE_WRITE && (current.room & word_valid) != '0)
-                || (current.request && !accept);
-    if (current.mode == MODE_WRITE && !current.shrink && (!current.request || accept))
-      next.address = {current.slot[0], current.chunk[link], current.count[link][8:0]};
-
-    for (int index = 0; index < LINKS; index++) begin
-      equal[index] = current.count[index] == current.limit;
-      room[index]  = (current.mode == MODE_WRITE || current.mode == MODE_DISCARD) && !current.shrink
-                  && current.mask[index] && !current.done[index] && !equal[index] && !word_take[index];
+      next.longest = '1;
     end
 
     // SHORTEST LINK
-    // Each link's count is compared with the limit and copied into the idle address
-    // register, and the limit takes the copy in the next cycle. The compare result is
-    // registered, which keeps the 20-bit compare off the limit's own paths.
-    if (current.shrink && !current.request) begin
-      next.step = current.step + 3'd1;
-      if (!current.step[0]) begin
-        hold         = 1'b1;
-        next.address = current.count[link];
-        next.shorter = current.mask[link] && current.count[link] < current.limit;
-      end else if (current.shorter) begin
-        next.limit = current.address;
-      end
-      if (current.step == 3'd7) begin
-        next.shrink = 1'b0;
-        next.done   = 4'hF;
-      end
-    end else if (current.shrink) begin
-      hold = 1'b1;
+    // Once every intake and request is empty, each link of the mask is looked at in steps:
+    // loaded, compared five bits at a time, the slices combined in two steps, and kept if it
+    // needs the most words. The frame then ends that many periods early.
+    next.quiet     = (current.shrink || current.trimming) && !current.pending && current.full == '0
+                  && intake_voted == '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      next.slices[2 * slice]     = current.longest[5 * slice +: 5] < current.search[5 * slice +: 5];
+      next.slices[2 * slice + 1] = current.longest[5 * slice +: 5] == current.search[5 * slice +: 5];
+    end
+    // The top slice holds the sign, and both values are -1 or more.
+    next.slices[6] = $signed(current.longest[19:15]) < $signed(current.search[19:15]);
+    next.halves    = {current.slices[6] || (current.slices[7] && current.slices[4]),
+                      current.slices[7] && current.slices[5],
+                      current.slices[2] || (current.slices[3] && current.slices[0])};
+    next.above     = current.halves[2] || (current.halves[1] && current.halves[0]);
+    next.trimmed   = current.last + ~current.longest;
+    next.finishing = current.shrink && current.quiet && current.step == 6'd31;
+    search_link    = current.step[4:3];
+    if (current.shrink && current.quiet) begin
+      next.step = current.step + 6'd1;
+      if (current.step[2:0] == 3'd4 && current.in_mask && current.above) next.longest = current.search;
+    end
+    // The counts hold still while no intake gives a word, so the link's count is loaded
+    // in every cycle and stays the same through the link's steps.
+    next.search  = current.rest[search_link];
+    next.in_mask = current.mask[search_link];
+    if (current.finishing) begin
+      next.shrink = 1'b0;
+      next.done   = 4'hF;
+      next.last   = current.trimmed;
+      moving      = 1'b1;
     end
 
-    if (!hold && active) begin
-      next.link      = current.link_next;
-      next.link_next = next_link(current.mask, current.link_next);
-    end
-    // Room is only ever set in a frame past its open event and outside the search, where
-    // the link always moves on, so the event decode stays off the room bits.
-    for (int index = 0; index < LINKS; index++)
-      next.room[index] = room[index] && current.link_next == 2'(index);
+    // LINK INTAKES
+    // A link's intake is refilled only while the frame needs more of its words than the
+    // intake holds. The flags are a cycle old, so a word held now or given in the last
+    // cycle is allowed for by asking for two words left in place of one, and nothing is
+    // refilled in the cycle after the length or the counts change.
+    for (int index = 0; index < LINKS; index++) begin
+      capture[index] = intake_ready[index] && word_valid[index];
+      consume[index] = current.offered[index] && (current.discarding || !current.both);
+      full[index]    = capture[index] || (current.full[index] && !consume[index]);
 
-    // Each link's chunk is worked out from its count a cycle later. A link that gave a word
-    // rests for a cycle, and a new frame waits for its slot, so a stale chunk is never used.
-    for (int index = 0; index < LINKS; index++)
-      next.chunk[index] = chunk_number(current.links, current.count[index][18:9],
-                                       rank_of(current.mask, 2'(index)));
+      next.full[index]      = full[index];
+      next.consumed[index]  = consume[index];
+      next.wanted[index]    = active && current.mask[index] && !current.done[index] && !moving
+                           && !current.shrink && !current.trimming;
+      decremented           = current.rest[index] - 20'd1;
+      next.needs_one[index] = !current.rest[index][19];
+      next.needs_two[index] = !decremented[19];
+      next.block_end[index] = current.word[index] == 9'd511;
+
+      intake_next[index] = current.wanted[index] && !full[index]
+                        && ((current.consumed[index] || current.full[index]) ? current.needs_two[index]
+                                                                             : current.needs_one[index]);
+
+      // A link never gives words in two cycles running, so its block end and the chunk
+      // after it are up to date when they are used. The word and chunk only matter while
+      // writing, so they move without the discard term of the take.
+      advance                 = current.offered[index] && !current.both;
+      next.chunk_ahead[index] = current.chunk[index] + 10'(current.links);
+      if (consume[index])                next.rest[index] = decremented;
+      else if (current.load_link[index]) next.rest[index] = current.load_value;
+      if (opening) begin
+        next.word[index]  = '0;
+        next.chunk[index] = 10'(rank_of(new_mask, 2'(index)));
+      end else if (advance) begin
+        next.word[index] = current.word[index] + 9'd1;
+        if (current.block_end[index]) next.chunk[index] = current.chunk_ahead[index];
+      end
+    end
+
+    // The turn moves on every cycle, and only links of a frame being written or discarded
+    // get one. The address of the link whose turn comes next is loaded beside it.
+    for (int index = 0; index < LINKS; index++) begin
+      next.turn[index]    = (current.writing || current.discarding) && current.link_next == 2'(index);
+      next.offered[index] = next.turn[index] && full[index];
+    end
+    next.offer = {current.chunk[current.link_next], current.word[current.link_next]};
+
+    // WRITE REQUESTS
+    // A word given while writing goes to one of two request entries, and the entry to be
+    // loaded next takes the offered address in every cycle until then. The entries are
+    // full only when both are held, which is known from registers, so the intakes never
+    // wait on the SRAM port's ready.
+    load   = current.writing && !current.both && current.offered != '0;
+    accept = current.pending && current.channel_free && request_ready[current.slot[1]];
+
+    next.pending = current.both || (current.pending && !accept) || load;
+    next.both    = (current.both && !accept) || (current.pending && !accept && load);
+    next.put     = current.put ^ load;
+    next.get     = current.get ^ accept;
+    if (!current.both) next.address[current.put] = current.offer;
+
+    next.channel_free = !read_lease[current.slot[1]];
+    for (int channel = 0; channel < 2; channel++)
+      next.holding[channel] = (current.writing || current.pending) && current.slot[1] == 1'(channel);
 
     // FRAME COMPLETE
-    // Found a cycle early and registered, which keeps the count compares off the
-    // message path. No word can be taken in between, since every link is full.
-    complete      = (current.mode == MODE_WRITE || current.mode == MODE_DISCARD) && current.closing
-                 && !current.shrink && !current.request && (current.done | equal | ~current.mask) == 4'hF;
-    next.finished = complete;
+    // Found two cycles late from the registered flags, which only ever lag towards not
+    // complete, and registered again before the written message is decided.
+    next.all_reached = (current.done | ~current.mask | ~current.needs_one) == 4'hF;
+    next.finished    = (current.writing || current.discarding) && current.closing && !current.shrink
+                    && !current.trimming && !current.pending && current.all_reached;
 
-    if (current.finished && current.mode == MODE_DISCARD) begin
-      next.mode     = MODE_IDLE;
-      next.finished = 1'b0;
-    end else if (current.finished && current.mode == MODE_WRITE && message_free && !core_down) begin
-      message_load = 1'b1;
-      message_data  = {MESSAGE_WRITTEN, 15'd0, current.stopped, current.cut, current.latency,
-                       current.limit - 20'd1};
-      next.mode     = MODE_IDLE;
-      next.finished = 1'b0;
-    end
+    // The next cycle's event check, from the next values of its terms
+    next.event_ok = current.beat && aged && !moving;
 
-    next.message_valid = !core_down && (message_load || (current.message_valid && !message_ready));
-    if (message_load) next.message = message_data;
+    // MESSAGES
+    // The actions are one-hot, so the message is an AND-OR of its four sources.
+    next.message = ({MESSAGE_W{current.send_ready}}   & {MESSAGE_READY, 37'd0, ready_ecc})
+                 | ({MESSAGE_W{current.take_request}} & {MESSAGE_REQUEST, frame_now, new_mask,
+                                                         current.event_word[23:22]})
+                 | ({MESSAGE_W{current.take_gap}}     & {MESSAGE_GAP, 24'd0, new_mask,
+                                                         current.event_word[18:9]})
+                 | ({MESSAGE_W{current.send_written}} & {MESSAGE_WRITTEN, 15'd0, current.stopped, current.cut,
+                                                         current.latency, current.last})
+                 | ({MESSAGE_W{!current.send_ready && !current.take_request && !current.take_gap
+                               && !current.send_written}} & current.message);
+
+    next.message_valid = !core_down && (current.send_ready || current.take_request || current.take_gap
+                                     || current.send_written || (current.message_valid && !message_ready));
   end
 
 endmodule

@@ -82,9 +82,8 @@ module splitter
     .accepted, .denied, .lost_pulse(lost), .held_pulse(held_lost)
   );
 
-  tmr_reg #(.W($bits(splitter_t)), .RESET_VALUE(SPLITTER_RESET), .VOTE(1'b0)) control_state (
-    .clk(core_clk), .rst(core_rst), .d({3{state_next}}), .q(state_stored),
-    .mismatch(state_mismatch[0])
+  tmr_state_reg #(.W($bits(splitter_t)), .RESET_VALUE(SPLITTER_RESET)) control_state (
+    .clk(core_clk), .rst(core_rst), .d(state_next), .q(state_stored), .mismatch(state_mismatch[0])
   );
 
   tmr_vote #(.W($bits(splitter_t))) state_vote (
@@ -100,39 +99,41 @@ module splitter
   // and voter off the scheduler's paths. Dropping an SRAM epoch empties it, and nothing is
   // loaded until the SRAM side is seen up again, so the queue's own flush removes the rest
   // of that epoch as before.
-  logic [2:0][MESSAGE_W:0] head_stored;
-  logic [MESSAGE_W:0]      head_now, head_next;
-  logic                    head_take;
+  logic [2:0][MESSAGE_W+1:0] head_stored;
+  logic [MESSAGE_W+1:0]      head_now, head_next;
+  logic                      head_open, head_take;
 
   // The head is loaded only when empty, which keeps the scheduler's pop off the queue's
   // pointer paths. Every message takes at least two steps, so the bubble costs a cycle.
-  assign head_take = queue_valid && !message_valid && (!view.up || view.sram_seen)
-                  && view.step != STEP_DROP;
+  // Whether it may load is registered a cycle ahead from the next state, so the queue's
+  // ready comes from a register.
+  assign head_take = queue_valid && head_open;
 
   always_comb begin
     head_next = head_now;
-    if (head_take) head_next = {1'b1, queue_data};
+    if (head_take) head_next[MESSAGE_W:0] = {1'b1, queue_data};
     if (view.step == STEP_DROP || pop) head_next[MESSAGE_W] = 1'b0;
+    head_next[MESSAGE_W+1] = !head_next[MESSAGE_W] && (!state_next.up || state_next.sram_seen)
+                          && state_next.step != STEP_DROP;
   end
 
-  tmr_reg #(.W(MESSAGE_W + 1), .VOTE(1'b0)) message_head (
-    .clk(core_clk), .rst(core_rst), .d({3{head_next}}), .q(head_stored),
-    .mismatch(state_mismatch[5])
+  tmr_state_reg #(.W(MESSAGE_W + 2)) message_head (
+    .clk(core_clk), .rst(core_rst), .d(head_next), .q(head_stored), .mismatch(state_mismatch[5])
   );
 
-  tmr_vote #(.W(MESSAGE_W + 1)) head_vote (
+  tmr_vote #(.W(MESSAGE_W + 2)) head_vote (
     .a(head_stored[0]), .b(head_stored[1]), .c(head_stored[2]), .y(head_now)
   );
 
-  assign {message_valid, message_data} = head_now;
-  assign queue_ready = head_take && !core_rst;
+  assign {head_open, message_valid, message_data} = head_now;
+  assign queue_ready = head_open && !core_rst;
 
   // The expected frame number runs on through core resets, so frames the writer took
   // while the splitter was down show as a gap. It holds while the domain is in reset.
   assign expected_hold = core_rst ? expected_now : expected_next;
 
-  tmr_reg #(.W(32), .VOTE(1'b0)) frame_expected (
-    .clk(core_clk), .rst(core_power_rst), .d({3{expected_hold}}), .q(expected_stored),
+  tmr_state_reg #(.W(32)) frame_expected (
+    .clk(core_clk), .rst(core_power_rst), .d(expected_hold), .q(expected_stored),
     .mismatch(state_mismatch[1])
   );
 
@@ -151,8 +152,8 @@ module splitter
   assign held_next = (core_rst || !view.up) ? held_now
                    : view.closed - view.out_record - RECORD_W'(view.cut);
 
-  tmr_reg #(.W(RECORD_W), .VOTE(1'b0)) frame_held (
-    .clk(core_clk), .rst(core_power_rst), .d({3{held_next}}), .q(held_stored),
+  tmr_state_reg #(.W(RECORD_W)) frame_held (
+    .clk(core_clk), .rst(core_power_rst), .d(held_next), .q(held_stored),
     .mismatch(state_mismatch[4])
   );
 
@@ -163,11 +164,25 @@ module splitter
   // FRAME RECORD RAM
   // One ECC RAM with its own scrub walker holds the ring. Its request is a triplicated
   // delay line of the step, voted at the RAM, so an upset in one copy never reaches a
-  // port. The written word is registered once with its check bits and data parity
-  // already formed, so an upset there is a single error that every read corrects.
+  // port. The written word is registered once with its check bits and overall parity
+  // already formed, so an upset there is a single error that every read corrects. Both
+  // are registered in parts, one for each quarter of the data, and the parts are combined
+  // after the register. The overall parity is taken from the data alone, through the data
+  // bits whose check column has even weight, so an upset in a check bit flips no other bit
+  // of the word.
+  function automatic logic [63:0] parity_mask();
+    logic [63:0] mask;
+    for (int index = 0; index < 64; index++)
+      mask[index] = !(^secded_pkg::secded_position(index));
+    return mask;
+  endfunction
+
+  localparam logic [63:0] PARITY_MASK = parity_mask();
+
   logic [63:0]      write_data, written_data;
-  logic [6:0]       written_check;
-  logic             written_parity;
+  logic [3:0][6:0]  written_check;
+  logic [3:0]       written_parity;
+  logic [6:0]       check;
   logic [71:0]      write_code;
   logic             ram_write, ram_read;
   logic [8:0]       ram_address;
@@ -184,17 +199,19 @@ module splitter
   endfunction
 
   always_ff @(posedge core_clk) begin
-    written_data   <= write_data;
-    written_check  <= secded_pkg::secded_check(write_data);
-    written_parity <= ^write_data;
+    written_data <= write_data;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      written_check[quarter]  <= secded_pkg::secded_check(write_data & (64'hFFFF << (16 * quarter)));
+      written_parity[quarter] <= ^(write_data[16 * quarter +: 16] & PARITY_MASK[16 * quarter +: 16]);
+    end
   end
 
-  assign write_code   = {written_parity ^ (^written_check), written_check, written_data};
+  assign check        = written_check[0] ^ written_check[1] ^ written_check[2] ^ written_check[3];
+  assign write_code   = {^written_parity, check, written_data};
   assign request_next = {writes(view.step), reads(view.step) && !view.issued, view.ram_address};
 
-  tmr_reg #(.W(8), .VOTE(1'b0)) ram_request (
-    .clk(core_clk), .rst(core_rst), .d({3{request_next}}), .q(request_stored),
-    .mismatch(state_mismatch[2])
+  tmr_state_reg #(.W(8)) ram_request (
+    .clk(core_clk), .rst(core_rst), .d(request_next), .q(request_stored), .mismatch(state_mismatch[2])
   );
 
   tmr_vote #(.W(8)) request_vote (
@@ -233,9 +250,8 @@ module splitter
     end
   end
 
-  tmr_reg #(.W(128), .VOTE(1'b0)) record_latch (
-    .clk(core_clk), .rst(core_rst), .d({3{latch_next}}), .q(latch_stored),
-    .mismatch(state_mismatch[3])
+  tmr_state_reg #(.W(128)) record_latch (
+    .clk(core_clk), .rst(core_rst), .d(latch_next), .q(latch_stored), .mismatch(state_mismatch[3])
   );
 
   tmr_vote #(.W(64)) record_voter (
@@ -250,31 +266,32 @@ module splitter
 
   assign chosen_slot = view.chosen;
 
+  // The step's kind of write is registered one-hot beside the step, so the word is an
+  // AND-OR of its sources.
+  logic [63:0] open_word, gap_word, close_word;
+
   always_comb begin
-    write_data = '0;
-    case (view.step)
-      STEP_OPEN_A: write_data = {record_vote[63:32], 20'd0, message_data[5:2], message_data[1:0], 3'b000,
-                                 1'b1, chosen_slot[1:0]};
-      STEP_OPEN_B: write_data = {20'd0, {LINKS{NO_GAP}}};
-      STEP_GAP_WRITE: begin
-        write_data = {20'd0, record_vote[43:0]};
-        for (int link = 0; link < LINKS; link++)
-          if (message_data[10 + link] && record_vote[11 * link + 10])
-            write_data[11 * link +: 11] = {1'b0, message_data[9:0]};
-      end
-      default: begin
-        write_data        = record_vote;
-        write_data[31:12] = message_data[19:0];
-        write_data[5:2]   = {message_data[22], message_data[21], message_data[20], message_data[19]};
-      end
-    endcase
+    open_word  = {record_vote[63:32], 20'd0, message_data[5:2], message_data[1:0], 3'b000, 1'b1,
+                  chosen_slot[1:0]};
+    gap_word   = {20'd0, record_vote[43:0]};
+    for (int link = 0; link < LINKS; link++)
+      if (message_data[10 + link] && record_vote[11 * link + 10])
+        gap_word[11 * link +: 11] = {1'b0, message_data[9:0]};
+    close_word        = record_vote;
+    close_word[31:12] = message_data[19:0];
+    close_word[5:2]   = {message_data[22], message_data[21], message_data[20], message_data[19]};
+    write_data = ({64{view.write_kind[0]}} & open_word)
+               | ({64{view.write_kind[1]}} & {20'd0, {LINKS{NO_GAP}}})
+               | ({64{view.write_kind[2]}} & gap_word)
+               | ({64{view.write_kind[3]}} & close_word);
   end
 
   // COMMANDS
   logic [2:0]  output_links;
-  logic [19:0] record_last, output_last;
+  logic [8:0]  record_periods;            // periods of the record's last block, less one
+  logic [19:0] output_last;
 
-  assign record_last  = record_vote[31:12];
+  assign record_periods = record_vote[20:12];
   assign output_links = link_count(output_vote[11:8]);
   assign output_last  = output_vote[31:12];
 
@@ -283,7 +300,7 @@ module splitter
                        ? {1'b1, chosen_slot, 22'd0}
                        : {1'b0, record_vote[1:0],
                           view.dispatch_chunk,
-                          block_periods(record_last, view.dispatch_block),
+                          view.block_last ? record_periods : 9'd511,
                           view.dispatch_engine, view.dispatch_lap[0]};
 
   // ENGINE STARTS
@@ -295,7 +312,7 @@ module splitter
   assign start_slot = view.fill_lap;
   assign start_hdr  = {1'b0, message_data[0], view.fill_gap,
                        view.fill_link, 2'b00,
-                       block_periods(record_last, view.fill_block), 16'd0};
+                       view.block_last ? record_periods : 9'd511, 16'd0};
 
   // ORDER QUEUE HEAD
   logic frame_cut;

@@ -70,9 +70,10 @@ module splitter_next
 
   always_comb begin
     logic [2:0]          record_links, output_links;
-    logic [19:0]         record_last, output_last_period;
+    logic [9:0]          record_block;    // the record's last block
+    logic [19:0]         output_last_period;
     logic                record_empty, output_empty;
-    logic [15:0]         lost_base, dropped, skipped;
+    logic [15:0]         lost_base, dropped;
     logic [31:0]         difference;
     logic [16:0]         total;
     logic [2:0]          chosen;
@@ -101,7 +102,7 @@ module splitter_next
     dropped            = '0;
     survivor           = current.fill_record;
     record_links       = link_count(record[11:8]);
-    record_last        = record[31:12];
+    record_block       = record[30:21];
     record_empty       = record[2];
     output_links       = link_count(output_record[11:8]);
     output_last_period = output_record[31:12];
@@ -131,14 +132,21 @@ module splitter_next
       next.held_left = current.held_left - RECORD_W'(1);
     end
 
-    // The request's frame number is looked at from the read latch, where the request
-    // step puts it, which keeps the queue head off the adders.
-    chosen     = current.chosen;
+    // The gap before a request is taken from the registered queue head in the grant step
+    // and saturated in the next, which keeps the subtraction and the saturation apart.
+    // The next expected number is taken from the read latch, where the grant step puts
+    // the request's number.
+    chosen        = current.chosen;
     next.chosen   = choose_slot(current.order, current.listed);
     next.sram_up  = sram_up;
     next.sram_ack = sram_ack;
-    difference = record[63:32] - expected_now;
-    skipped    = (difference[31:16] != 16'd0) ? 16'hFFFF : difference[15:0];
+    difference    = message[37:6] - expected_now;
+
+    // The ring is full when the next record would reach the output pointer. The flag is a
+    // cycle old, which is safe: the tail moves on only in steps after which no request is
+    // looked at in the next cycle, and the output pointer only makes room.
+    next.ring_full  = current.tail + RECORD_W'(1) == current.out_record;
+    next.drop_count = current.tail - current.fill_record;
 
     // ORDER QUEUE HEAD
     // Entries are made from the output frame's record and the pointers, so nothing is
@@ -216,7 +224,7 @@ module splitter_next
         end else if (current.sram_seen && message_valid) begin
           case (message[39:38])
             MESSAGE_REQUEST:
-              if (current.tail + RECORD_W'(1) != current.out_record) step_next = STEP_GRANT;
+              if (!current.ring_full) step_next = STEP_GRANT;
             MESSAGE_GAP:
               if (current.tail == current.closed) begin
                 step_next = STEP_DISCARD;
@@ -260,12 +268,14 @@ module splitter_next
       STEP_GRANT: begin
         command_push   = 1'b1;
         command_answer = 1'b1;
+        next.skipped   = difference[15:0];
+        next.skip_over = difference[31:16] != 16'd0;
         if (command_ready) step_next = STEP_COUNT;
       end
 
       STEP_COUNT: begin
         expected_next = record[63:32] + 32'd1;
-        next.skipped  = skipped;
+        if (current.skip_over) next.skipped = 16'hFFFF;
         step_next     = STEP_TALLY;
       end
 
@@ -335,21 +345,27 @@ module splitter_next
           step_next        = STEP_GAP_LOOKUP;
         end
 
-      STEP_GAP_LOOKUP:
+      // Where the fill chunk lies in its frame is found while its gap word is read, from the
+      // record in the latch, and used in the start step.
+      STEP_GAP_LOOKUP: begin
+        next.rank_end   = {1'b0, current.fill_rank} == record_links - 3'd1;
+        next.block_last = current.fill_block == record_block;
         if (read_valid) begin
           next.fill_gap = chunk_gap(read_word[43:0], current.fill_link, current.fill_block);
           step_next     = STEP_START;
         end
+      end
 
       STEP_START: begin
         start_valid = 1'b1;
         if (start_ready[current.fill_engine]) begin
           message_pop = 1'b1;
           next.reads  = current.reads - 2'd1;
-          {next.fill_block, next.fill_rank}  = step_chunk(record_links, current.fill_block, current.fill_rank);
+          {next.fill_block, next.fill_rank} = current.rank_end
+                                            ? {current.fill_block + 10'd1, 2'd0}
+                                            : {current.fill_block, current.fill_rank + 2'd1};
           {next.fill_engine, next.fill_lap} = following(current.fill_engine, current.fill_lap);
-          step_next = last_chunk(record_last, record_links, current.fill_block, current.fill_rank)
-                    ? STEP_RELEASE : STEP_IDLE;
+          step_next = (current.rank_end && current.block_last) ? STEP_RELEASE : STEP_IDLE;
         end
       end
 
@@ -366,7 +382,15 @@ module splitter_next
 
       // Dispatch
       STEP_DISPATCH_READ:
-        if (read_valid) step_next = STEP_DISPATCH;
+        if (read_valid) step_next = STEP_DISPATCH_CHECK;
+
+      // Where the dispatch chunk lies in its frame is found from the record in the latch a
+      // step before it is sent.
+      STEP_DISPATCH_CHECK: begin
+        next.rank_end   = {1'b0, current.dispatch_rank} == record_links - 3'd1;
+        next.block_last = current.dispatch_block == record_block;
+        step_next       = STEP_DISPATCH;
+      end
 
       STEP_DISPATCH:
         if (record_empty) begin
@@ -382,14 +406,15 @@ module splitter_next
             next.reads                        = current.reads + 2'd1;
             next.buffer_free[dispatch_buffer] = 1'b0;
             {next.dispatch_engine, next.dispatch_lap} = following(current.dispatch_engine, current.dispatch_lap);
-            if (last_chunk(record_last, record_links, current.dispatch_block, current.dispatch_rank)) begin
+            if (current.rank_end && current.block_last) begin
               next.dispatch_record = current.dispatch_record + RECORD_W'(1);
               next.dispatch_block  = '0;
               next.dispatch_rank   = '0;
               next.dispatch_chunk  = '0;
             end else begin
-              {next.dispatch_block, next.dispatch_rank} = step_chunk(record_links, current.dispatch_block,
-                                                                     current.dispatch_rank);
+              {next.dispatch_block, next.dispatch_rank}
+                = current.rank_end ? {current.dispatch_block + 10'd1, 2'd0}
+                                   : {current.dispatch_block, current.dispatch_rank + 2'd1};
               next.dispatch_chunk = current.dispatch_chunk + 10'd1;
             end
             step_next = STEP_IDLE;
@@ -416,8 +441,10 @@ module splitter_next
           next.buffer_free[{back[4:2], back[0]}] = 1'b1;
         end
 
+      // The records to drop are counted in the rewind steps before, while the pointers
+      // hold still.
       STEP_DROP: begin
-        dropped  = 16'(current.tail - current.fill_record);
+        dropped  = 16'(current.drop_count);
         if (fill_position != 12'd0) begin
           survivor        = current.fill_record + RECORD_W'(1);
           next.cut        = 1'b1;
@@ -447,7 +474,9 @@ module splitter_next
       default: step_next = STEP_IDLE;
     endcase
 
-    next.step   = step_next;
+    next.step       = step_next;
+    next.write_kind = {step_next == STEP_CLOSE_WRITE, step_next == STEP_GAP_WRITE, step_next == STEP_OPEN_B,
+                       step_next == STEP_OPEN_A};
     next.issued = read_step && step_next == current.step;
   end
 

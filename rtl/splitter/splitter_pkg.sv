@@ -65,30 +65,6 @@ package splitter_pkg;
     return link;
   endfunction
 
-  // Clamp of the data formats document, so that no frame leaves its slot
-  function automatic logic [19:0] length_limit(input logic [2:0] links);
-    case (links)
-      3'd1:    return 20'd524288;
-      3'd2:    return 20'd262144;
-      3'd3:    return 20'd174592;
-      3'd4:    return 20'd131072;
-      default: return 20'd0;
-    endcase
-  endfunction
-
-  // n * block + rank, the chunk number, for n of 1 to 4
-  function automatic logic [9:0] chunk_number(input logic [2:0] links, input logic [9:0] block,
-                                              input logic [1:0] rank);
-    logic [11:0] product;
-    case (links)
-      3'd2:    product = {1'b0, block, 1'b0};
-      3'd3:    product = {1'b0, block, 1'b0} + {2'b00, block};
-      3'd4:    product = {block, 2'b00};
-      default: product = {2'b00, block};
-    endcase
-    return 10'(product + 12'(rank));
-  endfunction
-
   // n * ceil(periods / 512), from the periods less one
   function automatic logic [10:0] chunk_total(input logic [2:0] links, input logic [19:0] last,
                                               input logic empty);
@@ -135,11 +111,6 @@ package splitter_pkg;
   endfunction
 
   // WRITER STATE
-  localparam logic [1:0] MODE_IDLE    = 2'd0;
-  localparam logic [1:0] MODE_WAIT    = 2'd1;     // slot requested
-  localparam logic [1:0] MODE_WRITE   = 2'd2;
-  localparam logic [1:0] MODE_DISCARD = 2'd3;
-
   typedef struct packed {
     logic             sram_up;       // fill done and the splitter has seen the last reset
     logic             sram_ack;      // no state of a splitter epoch is held
@@ -147,62 +118,133 @@ package splitter_pkg;
     logic             core_up;       // synchronized levels, registered once more
     logic             core_ack;
     logic             connected;     // sram_up, core_seen and core_up, registered
-    logic [1:0]       mode;
+    logic             beat;          // decisions on even cycles, their actions on odd ones
+    logic             event_ok;      // an even cycle with a decoded event and a settled length
+
+    // event intake and its decode, one and two cycles behind
+    logic             event_full;
+    logic [31:0]      event_word;
+    logic             is_open;
+    logic             is_gap;
+    logic             is_close;
+    logic [4:0]       event_links;   // links in an open event's mask, one-hot from none to four
+    logic [3:0]       event_under;   // an open event's length is within the clamp of 1 to 4 links
+    logic             shorter;       // a close event's length is below the frame's
+    logic [19:0]      cut_by;        // periods a close event takes off the frame
+    logic             open_under;    // an open event's length is within its clamp
+    logic [19:0]      open_clamp;    // the clamp for its links, less one
+    logic [19:0]      open_last;     // its periods less one, clamped
+
+    // actions decided in the last cycle, one-hot
+    logic             take_request;
+    logic             take_discard;
+    logic             take_gap;
+    logic             take_drop;
+    logic             take_close;
+    logic             start_cut;
+    logic             send_ready;
+    logic             send_written;
+
+    // frame, one-hot mode
+    logic             idle;
+    logic             waiting;       // slot requested
+    logic             writing;
+    logic             discarding;
+    logic             opened;        // an open event was taken, the frame is set up now
     logic             closing;       // end taken or frame cut
-    logic             finished;      // every link has its words
-    logic             opened;        // an open event was taken in the last cycle
+    logic             all_reached;   // every link of the mask has its words
+    logic             finished;
     logic             shrink;        // a cut frame's length is being found
-    logic [2:0]       step;          // of the search for the shortest link
-    logic             shorter;       // the link looked at lies below the limit
-    logic [3:0]       done;          // links that have all their words
+    logic             trimming;      // a shorter close takes its periods off the links, one a step
+    logic [19:0]      trim_by;
+    logic             quiet;         // no intake holds or takes a word, a cycle old
+    logic [5:0]       step;          // of the trim or the search, eight steps a link
+    logic             trim_end;
+    logic             subtract;      // the trim subtracts in this step
+    logic             in_mask;
+    logic [19:0]      search;
+    logic [7:0]       slices;        // longest against search, five bits at a time: below, equal
+    logic [2:0]       halves;        // upper half below, upper half equal, lower half below
+    logic             above;         // search above longest
+    logic [19:0]      longest;       // most words any link of a cut frame still needs, less one
+    logic [19:0]      trimmed;       // the length less those words, a cycle old
+    logic             finishing;     // the search ends in this cycle
+    logic [3:0]       done;          // links that need no more words
     logic [1:0]       slot;
     logic [3:0]       mask;
     logic [2:0]       links;         // links in the mask
-    logic [19:0]      limit;         // periods of the frame
+    logic [19:0]      last;          // periods of the frame less one
     logic             stopped;
     logic             cut;
     logic             latency;
-    logic [3:0][19:0] count;         // words taken per link
-    logic [3:0]       room;          // the round-robin link may give a word in this cycle
-    logic [1:0]       link;          // round-robin position
-    logic [1:0]       link_next;     // the link after it
-    logic [3:0][9:0]  chunk;         // chunk of each link's next word, a cycle behind its count
-    logic             request;       // a write waits for its SRAM port
-    logic [19:0]      address;       // its address, or a link's count during the search
+
+    // links
+    logic [3:0]       full;          // the intake holds a word
+    logic [3:0]       consumed;      // the intake gave its word in the last cycle
+    logic [3:0]       wanted;        // in the mask of a frame in hand, not done, nothing changing
+    logic [3:0]       needs_one;     // rest not negative, a cycle old
+    logic [3:0]       needs_two;     // rest above 0, a cycle old
+    logic [3:0]       block_end;     // word at the last of its block, a cycle old
+    logic [3:0][19:0] rest;          // words of each link still needed, less one, counted as they leave
+    logic [3:0]       load_link;     // rest is loaded from load_value in this cycle
+    logic [19:0]      load_value;
+    logic [3:0][8:0]  word;          // word of each link's next word in its block
+    logic [3:0][9:0]  chunk;         // chunk of each link's next word
+    logic [3:0][9:0]  chunk_ahead;   // the chunk after it, a cycle old
+    logic [1:0]       link_next;     // round-robin position of the next cycle
+    logic [3:0][1:0]  link_after;    // the link of the mask that follows each link
+    logic [3:0]       turn;          // one-hot link whose intake may give its word
+    logic [3:0]       offered;       // and the intake holds a word
+    logic [18:0]      offer;         // chunk and word of the link whose turn comes next
+
+    // write requests, two entries
+    logic             pending;       // an entry is at the port
+    logic             both;          // both entries are held
+    logic             put;           // entry loaded next
+    logic             get;           // entry at the port
+    logic [1:0][18:0] address;       // slot offset of each entry
+    logic             channel_free;  // the writer's channel is not lent, a cycle old
+    logic [1:0]       holding;       // the writer holds a slot or a request on the channel, a cycle old
+
+    // messages to the splitter
     logic             ready_wait;    // the reader's hand-over, seen a cycle ago and not yet taken
-    logic             message_valid; // a message waits for the queue
+    logic             message_valid;
     logic [MESSAGE_W-1:0] message;
   } writer_t;
 
-  localparam writer_t WRITER_RESET = '{sram_ack: 1'b1, default: '0};
+  localparam writer_t WRITER_RESET = '{sram_ack: 1'b1, idle: 1'b1, default: '0};
 
   // READER STATE
-  localparam logic [1:0] PHASE_IDLE   = 2'd0;
-  localparam logic [1:0] PHASE_ISSUE  = 2'd1;
-  localparam logic [1:0] PHASE_DRAIN  = 2'd2;
-  localparam logic [1:0] PHASE_REPORT = 2'd3;
-
   typedef struct packed {
-    logic [1:0] phase;
+    logic       idle;
+    logic       issuing;
+    logic       draining;
+    logic       reporting;
     logic [1:0] lease;             // channel lent to the reader, one bit each
-    logic       popping;           // the queue head is taken, the pop follows a cycle later
+    logic       linked;            // the writer's connected flag, a cycle old
+    logic       head_open;         // the queue may give a command in this cycle
+    logic       landing;           // a command left the queue in the last cycle
+    logic       head_valid;
     logic       answer;            // slot answer for the writer, and its fields
     logic       answer_deny;
     logic [1:0] answer_slot;
-    logic [1:0] slot;              // the chunk read in hand, taken off the queue at its start
+    logic [1:0] slot;              // the chunk read in hand
     logic [9:0] chunk;
-    logic [8:0] last_word;
-    logic [2:0] engine;
+    logic [5:0] target;            // engine of the chunk, one-hot, cleared by an abort
     logic       buffer;
     logic [9:0] issued;
     logic [9:0] received;
+    logic       drained;           // every read issued has its response, a cycle old
+    logic [8:0] left;              // reads to issue after the next one
+    logic       final_read;        // the next read is the chunk's last
+    logic       second_last;
     logic       ecc;
     logic       aborted;
     logic [5:0] write_enable;      // chunk buffer write, one bit per engine
     logic [9:0] write_address;
   } reader_t;
 
-  localparam reader_t READER_RESET = '0;
+  localparam reader_t READER_RESET = '{idle: 1'b1, default: '0};
 
   // SPLITTER STATE
   localparam logic [4:0] STEP_IDLE          = 5'd0;
@@ -226,6 +268,7 @@ package splitter_pkg;
   localparam logic [4:0] STEP_COUNT         = 5'd18;
   localparam logic [4:0] STEP_DISCARD       = 5'd19;
   localparam logic [4:0] STEP_TALLY         = 5'd20;
+  localparam logic [4:0] STEP_DISPATCH_CHECK = 5'd21;
 
   localparam logic [1:0] OUT_LOAD   = 2'd0;
   localparam logic [1:0] OUT_START  = 2'd1;
@@ -240,10 +283,15 @@ package splitter_pkg;
     logic                sram_ack;
     logic [2:0]          chosen;          // slot for the request in hand, bit 2 for none
     logic [4:0]          step;
+    logic [3:0]          write_kind;      // the step writes word A of an open, word B, a gap or a close
+    logic                rank_end;        // the fill or dispatch chunk is the last of its block
+    logic                block_last;      // and its block is the frame's last
+    logic [RECORD_W-1:0] drop_count;      // records from the fill pointer to the tail, a cycle old
     logic [5:0]          ram_address;     // record and word of the access in this step
     logic                issued;          // the read of this step has gone to the RAM
     logic                skip;            // the fill record is only looked at
     logic [RECORD_W-1:0] tail;            // next record to open
+    logic                ring_full;       // the next record would reach the output pointer, a cycle old
     logic [RECORD_W-1:0] closed;          // one past the last closed record
     logic [RECORD_W-1:0] out_record;
     logic [1:0]          out_phase;
@@ -275,6 +323,7 @@ package splitter_pkg;
     logic [2:0]          listed;          // slot table: frames holding a slot
     logic [3:0][1:0]     order;           // their slots, oldest in entry 0
     logic [15:0]         skipped;         // frame numbers missing before the last request
+    logic                skip_over;       // more than 65,535 of them
     logic [15:0]         lost;            // frames dropped by an SRAM reset, to be counted
     logic [RECORD_W-1:0] held_left;       // frames lost with the records at the last core reset, to be counted
   } splitter_t;

@@ -3,7 +3,7 @@ BUILD   := $(ROOT)/build/splitter
 $(shell mkdir -p $(BUILD))
 COMMON  := $(ROOT)/rtl/common/secded_pkg.sv \
              $(filter-out %/secded_pkg.sv %/dp16kd_blackbox.sv,$(sort $(wildcard $(ROOT)/rtl/common/*.sv)))
-UNIT    := $(addprefix $(ROOT)/rtl/splitter/,splitter_pkg.sv frame_writer_next.sv frame_writer.sv \
+UNIT    := $(addprefix $(ROOT)/rtl/splitter/,splitter_pkg.sv tmr_state_reg.sv frame_writer_next.sv frame_writer.sv \
              chunk_reader_next.sv chunk_reader.sv splitter_next.sv splitter.sv splitter_unit.sv)
 SRAM    := $(sort $(wildcard $(ROOT)/rtl/sram/*.sv))
 MODELS  := $(ROOT)/tb/common/models/DP16KD.sv $(ROOT)/tb/sram/ecp5_io_models.sv $(ROOT)/tb/sram/sram_model.sv
@@ -14,7 +14,7 @@ VFLAGS  := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal --assert -DSIMU
 # CI runs shorten the SRAM fill. The full runs use the whole 1M words.
 CI_FILL := 4096
 
-CI_TESTS   := smoke mixed rate sram_reset core_reset ingest_reset pause double_error \
+CI_TESTS   := smoke mixed rate stop_backlog sram_reset core_reset ingest_reset pause double_error \
               tc_slot_grant_channel_of_oldest tc_slot_free_after_last_data tc_slot_reset_during_read \
               tc_slot_lock_loss_filler tc_slot_early_close_then_open tc_slot_lost_before_listing \
               tc_slot_reset_twice_before_splitter_up tc_slot_two_cut_frames_paused_output \
@@ -79,10 +79,10 @@ span: $(BUILD)/span/Vtb_writer_span
 # message named, or the testbench misses the fault.
 MUTANT := $(BUILD)/mutant
 comma  := ,
-RANK_EDIT := "s/rank_of(current.mask, 2'(index)))/2'(index))/"
+RANK_EDIT := "s/10'(rank_of(new_mask, 2'(index)))/10'(index)/"
 HELD_EDIT := "s/next.held_left = held;/;/"
 HELD_ROUTE_EDIT := "s/next.held_left = held;/next.lost = current.lost + 16'(held);/"
-EXPECTED_EDIT := "s/.rst(core_power_rst), .d({3{expected_hold}})/.rst(core_rst), .d({3{expected_hold}})/"
+EXPECTED_EDIT := "s/.rst(core_power_rst), .d(expected_hold)/.rst(core_rst), .d(expected_hold)/"
 
 define mutant
 	mkdir -p $(MUTANT)/$(1)

@@ -423,7 +423,7 @@ module tb_splitter;
   always @(posedge sram_clk) begin
     if (!sram_rst) begin
       // The writer learns its slot from the grant
-      if (dut.writer.view.mode == MODE_WAIT && dut.answer_valid && !dut.answer_deny)
+      if (dut.writer.view.waiting && dut.answer_valid && !dut.answer_deny)
         slot_owner[int'(dut.answer_slot)] = writing_frame;
 
       for (int channel = 0; channel < 2; channel++)
@@ -466,30 +466,40 @@ module tb_splitter;
 
   always @(negedge sram_clk)
     if (!sram_rst) begin
-      if (dut.writer.view.mode == MODE_WRITE) written_frame = writing_frame;
+      if (dut.writer.view.writing) written_frame = writing_frame;
       else if (written_frame != 0) begin
-        if (dut.writer.view.mode == MODE_IDLE && frames.exists(written_frame))
+        if (dut.writer.view.idle && frames.exists(written_frame))
           frames[written_frame].written = $realtime;
         written_frame = 0;
       end
     end
 
-  // The frame the writer takes next is the oldest frame announced and not yet taken.
+  // The frame the writer takes next is the oldest frame announced and not yet taken. An
+  // open event waits in the writer's intake until the writer acts on it, and an SRAM
+  // reset clears the intake as it flushes the queue.
   int announced_order[$];
+  int intake_order[$];
 
   always @(posedge ingest_clk)
     if (ev_in_valid && ev_in_ready && ev_in_data[31:30] == EVENT_OPEN) announced_order.push_back(current_frame);
 
   always @(posedge sram_clk)
-    if (!sram_rst && ev_valid && ev_ready && ev_data[31:30] == EVENT_OPEN) begin
-      // Frames flushed from the event queue by a reset never reach the writer, so the
-      // first frame still waiting with this number modulo 16 is taken.
-      while (announced_order.size() > 0 && 4'(announced_order[0]) != {ev_data[29:28], ev_data[21:20]})
-        void'(announced_order.pop_front());
-      if (announced_order.size() == 0) fail("writer took an open event that was never announced");
-      else writing_frame = announced_order.pop_front();
-      frames_taken++;
-      if (!dut.writer.view.connected) frames_unannounced++;
+    if (sram_rst) intake_order.delete();
+    else begin
+      if (ev_valid && ev_ready && ev_data[31:30] == EVENT_OPEN) begin
+        // Frames flushed from the event queue by a reset never reach the writer, so the
+        // first frame still waiting with this number modulo 16 is taken.
+        while (announced_order.size() > 0 && 4'(announced_order[0]) != {ev_data[29:28], ev_data[21:20]})
+          void'(announced_order.pop_front());
+        if (announced_order.size() == 0) fail("writer took an open event that was never announced");
+        else intake_order.push_back(announced_order.pop_front());
+      end
+      if (dut.writer.view.take_request || dut.writer.view.take_discard) begin
+        if (intake_order.size() == 0) fail("writer opened a frame whose event it never took");
+        else writing_frame = intake_order.pop_front();
+        frames_taken++;
+        if (dut.writer.view.take_discard) frames_unannounced++;
+      end
     end
 
   // Voter disagreements, which only upsets may cause
@@ -776,7 +786,7 @@ module tb_splitter;
     start = sram_edges;
     forever begin
       wait_sram(1000);
-      if (frame_queue.size() == 0 && !frame_open && dut.writer.view.mode == MODE_IDLE
+      if (frame_queue.size() == 0 && !frame_open && dut.writer.view.idle
           && dut.scheduler.view.listed == 3'd0 && !out_in_frame && dut.scheduler.view.out_record == dut.scheduler.view.tail
           && !oq_valid)
         break;
@@ -1004,6 +1014,24 @@ module tb_splitter;
     wait_until_quiet(10_000_000);
     account(LOOSE);
     if (frames_cut_output == 0) fail("the frame in progress was not closed with its reset flag");
+  endtask
+
+  // A frame stopped while its words wait behind a held channel, so the close event shortens
+  // a frame whose links have not all given their words and the writer trims its counts.
+  task automatic test_stop_backlog();
+    int channel;
+    add_frame(4'hF, 2048, 0, 1000);
+    add_frame(4'hF, 1024);
+    source_gap = 0;
+    source_run = 1'b1;
+    while (!(current_frame == 1 && period >= 850)) @(posedge ingest_clk);
+    channel = int'(dut.writer.view.slot[1]);
+    stall[channel] = 1'b1;
+    wait_sram(2000);
+    stall[channel] = 1'b0;
+    wait_until_quiet(4_000_000);
+    account(EXACT);
+    report_high_water(512);
   endtask
 
   task automatic test_pause();
@@ -1244,15 +1272,19 @@ module tb_splitter;
   endtask
 
   // TRACE
-  logic [1:0] traced_mode;
+  // Writer mode as idle, waiting, writing and discarding bits
+  logic [3:0] traced_mode, writer_mode;
+
+  assign writer_mode = {dut.writer.view.idle, dut.writer.view.waiting, dut.writer.view.writing,
+                        dut.writer.view.discarding};
 
   always @(negedge sram_clk)
-    if ($test$plusargs("trace") && dut.writer.view.mode != traced_mode) begin
-      $display("%0t writer mode %0d -> %0d, frame %0d, slot %0d, limit %0d, counts %0d %0d %0d %0d", $realtime,
-               traced_mode, dut.writer.view.mode, writing_frame, dut.writer.view.slot,
-               dut.writer.view.limit, dut.writer.view.count[0], dut.writer.view.count[1],
-               dut.writer.view.count[2], dut.writer.view.count[3]);
-      traced_mode = dut.writer.view.mode;
+    if ($test$plusargs("trace") && writer_mode != traced_mode) begin
+      $display("%0t writer mode %b -> %b, frame %0d, slot %0d, last %0d, rest %0d %0d %0d %0d", $realtime,
+               traced_mode, writer_mode, writing_frame, dut.writer.view.slot,
+               dut.writer.view.last, $signed(dut.writer.view.rest[0]), $signed(dut.writer.view.rest[1]),
+               $signed(dut.writer.view.rest[2]), $signed(dut.writer.view.rest[3]));
+      traced_mode = writer_mode;
     end
 
 `ifdef FAULT_INJECT
@@ -1263,43 +1295,25 @@ module tb_splitter;
 
   task automatic inject_upset();
     int target, copy, index;
-    target = $urandom_range(12);
+    target = $urandom_range(14);
     copy   = $urandom_range(2);
     case (target)
       0: begin
-        index = $urandom_range($bits(writer_t) - 1);
-        case (copy) 0: dut.writer.control_state.core.tmr_copy0.upset(index);
-                    1: dut.writer.control_state.core.tmr_copy1.upset(index);
-                    default: dut.writer.control_state.core.tmr_copy2.upset(index); endcase
+        dut.writer.control_state.upset(copy, $urandom_range($bits(writer_t) - 1));
       end
       1: begin
-        index = $urandom_range(31);
-        case (copy) 0: dut.writer.frame_number.core.tmr_copy0.upset(index);
-                    1: dut.writer.frame_number.core.tmr_copy1.upset(index);
-                    default: dut.writer.frame_number.core.tmr_copy2.upset(index); endcase
+        dut.writer.frame_number.upset(copy, $urandom_range(31));
       end
       2: begin
-        index = $urandom_range($bits(reader_t) - 1);
-        case (copy) 0: dut.reader.control_state.core.tmr_copy0.upset(index);
-                    1: dut.reader.control_state.core.tmr_copy1.upset(index);
-                    default: dut.reader.control_state.core.tmr_copy2.upset(index); endcase
+        dut.reader.control_state.upset(copy, $urandom_range($bits(reader_t) - 1));
       end
       3, 4: begin
-        index = $urandom_range($bits(splitter_t) - 1);
-        case (copy) 0: dut.scheduler.control_state.core.tmr_copy0.upset(index);
-                    1: dut.scheduler.control_state.core.tmr_copy1.upset(index);
-                    default: dut.scheduler.control_state.core.tmr_copy2.upset(index); endcase
+        dut.scheduler.control_state.upset(copy, $urandom_range($bits(splitter_t) - 1));
       end
       5: begin
         index = $urandom_range(36);
-        if (index < 32)
-          case (copy) 0: dut.scheduler.frame_expected.core.tmr_copy0.upset(index);
-                      1: dut.scheduler.frame_expected.core.tmr_copy1.upset(index);
-                      default: dut.scheduler.frame_expected.core.tmr_copy2.upset(index); endcase
-        else
-          case (copy) 0: dut.scheduler.frame_held.core.tmr_copy0.upset(index - 32);
-                      1: dut.scheduler.frame_held.core.tmr_copy1.upset(index - 32);
-                      default: dut.scheduler.frame_held.core.tmr_copy2.upset(index - 32); endcase
+        if (index < 32) dut.scheduler.frame_expected.upset(copy, index);
+        else            dut.scheduler.frame_held.upset(copy, index - 32);
       end
       6: begin
         index = $urandom_range(MESSAGE_W - 1);
@@ -1318,28 +1332,22 @@ module tb_splitter;
         dut.scheduler.record_ram.upset($urandom_range(63), $urandom_range(71));
       end
       9: begin
-        index = $urandom_range(127);
-        case (copy) 0: dut.scheduler.record_latch.core.tmr_copy0.upset(index);
-                    1: dut.scheduler.record_latch.core.tmr_copy1.upset(index);
-                    default: dut.scheduler.record_latch.core.tmr_copy2.upset(index); endcase
+        dut.scheduler.record_latch.upset(copy, $urandom_range(127));
       end
       11: begin
-        index = $urandom_range(MESSAGE_W);
-        case (copy) 0: dut.scheduler.message_head.core.tmr_copy0.upset(index);
-                    1: dut.scheduler.message_head.core.tmr_copy1.upset(index);
-                    default: dut.scheduler.message_head.core.tmr_copy2.upset(index); endcase
+        dut.scheduler.message_head.upset(copy, $urandom_range(MESSAGE_W + 1));
       end
       12: begin
-        index = $urandom_range(COMMAND_W);
-        case (copy) 0: dut.reader.command_head.core.tmr_copy0.upset(index);
-                    1: dut.reader.command_head.core.tmr_copy1.upset(index);
-                    default: dut.reader.command_head.core.tmr_copy2.upset(index); endcase
+        dut.reader.command_head.upset(copy, $urandom_range(COMMAND_W - 1));
+      end
+      13: begin
+        dut.reader.command_landing.upset(copy, $urandom_range(COMMAND_W - 1));
+      end
+      14: begin
+        dut.writer.intake.upset(copy, $urandom_range(LINKS));
       end
       default: begin
-        index = $urandom_range(7);
-        case (copy) 0: dut.scheduler.ram_request.core.tmr_copy0.upset(index);
-                    1: dut.scheduler.ram_request.core.tmr_copy1.upset(index);
-                    default: dut.scheduler.ram_request.core.tmr_copy2.upset(index); endcase
+        dut.scheduler.ram_request.upset(copy, $urandom_range(7));
       end
     endcase
     upsets++;
@@ -1371,11 +1379,12 @@ module tb_splitter;
     real limit_ms;
     if (!$value$plusargs("limit_ms=%f", limit_ms)) limit_ms = 60.0;
     #(limit_ms * 1ms);
-    $display("writer mode %0d up %0d seen %0d; splitter step %0d up %0d seen %0d tail %0d fill %0d dispatch %0d out %0d phase %0d; reader phase %0d",
-             dut.writer.view.mode, dut.writer.view.sram_up, dut.writer.view.core_seen,
+    $display("writer mode %b up %0d seen %0d; splitter step %0d up %0d seen %0d tail %0d fill %0d dispatch %0d out %0d phase %0d; reader phase %b",
+             writer_mode, dut.writer.view.sram_up, dut.writer.view.core_seen,
              dut.scheduler.view.step, dut.scheduler.view.up, dut.scheduler.view.sram_seen,
              dut.scheduler.view.tail, dut.scheduler.view.fill_record, dut.scheduler.view.dispatch_record,
-             dut.scheduler.view.out_record, dut.scheduler.view.out_phase, dut.reader.view.phase);
+             dut.scheduler.view.out_record, dut.scheduler.view.out_phase,
+             {dut.reader.view.idle, dut.reader.view.issuing, dut.reader.view.draining, dut.reader.view.reporting});
     foreach (frames[frame])
       $display("frame %0d: announced %0b slot %0d started %0d written %0t output %0b", frame, frames[frame].announced,
                frames[frame].slot, frames[frame].started, frames[frame].written, frames[frame].output_done);
@@ -1406,6 +1415,7 @@ module tb_splitter;
       "core_reset":   test_core_reset();
       "ingest_reset": test_ingest_reset();
       "pause":        test_pause();
+      "stop_backlog": test_stop_backlog();
       "double_error": test_double_error();
 `ifdef FAULT_INJECT
       "upset":        test_upset();

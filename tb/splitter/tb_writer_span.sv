@@ -49,7 +49,7 @@ module tb_writer_span;
   frame_writer dut (
     .sram_clk, .sram_rst, .sram_power_rst,
     .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data,
-    .req_valid, .req_ready, .req_write, .req_addr, .req_code, .fill_busy(2'b00),
+    .req_valid, .req_ready, .req_write, .req_addr, .req_code, .fill_busy,
     .read_lease(2'b00), .read_channel(1'b0), .read_valid(1'b0), .read_address(20'd0), .read_ready,
     .writer_writing, .connected, .answer_valid, .answer_deny, .answer_slot,
     .ready_request(1'b0), .ready_ecc(1'b0), .ready_grant,
@@ -59,6 +59,16 @@ module tb_writer_span;
   );
 
   assign req_ready = 2'b11;
+
+  // A short fill after every reset keeps the domain down while the first event is decided.
+  logic [1:0] fill_busy;
+  int         fill_left;
+
+  always @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) fill_left <= 32;
+    else if (fill_left > 0) fill_left <= fill_left - 1;
+
+  assign fill_busy = (sram_rst || fill_left > 0) ? 2'b11 : 2'b00;
 
   // SPLITTER STAND-IN
   // Every slot request is granted the slot the test names, a few cycles later.
@@ -95,9 +105,16 @@ module tb_writer_span;
       lb_code[link]  = secded_encode(sample_word(frame_id, link, taken[link]));
     end
 
+  // The drain rate is measured from the first word to the last of each frame.
+  realtime first_taken, last_taken;
+
   always @(posedge sram_clk)
     for (int link = 0; link < 4; link++)
-      if (lb_valid[link] && lb_ready[link]) taken[link]++;
+      if (lb_valid[link] && lb_ready[link]) begin
+        if (taken[0] + taken[1] + taken[2] + taken[3] == 0) first_taken = $realtime;
+        last_taken = $realtime;
+        taken[link]++;
+      end
 
   // WRITE CHECK
   longint writes;
@@ -141,7 +158,8 @@ module tb_writer_span;
   endtask
 
   task automatic run_frame(input int frame_mask, input int requested, input int expected, input int slot);
-    int links;
+    int  links;
+    real rate;
     frame_id++;
     mask       = 0;
     grant_slot = slot;
@@ -166,8 +184,13 @@ module tb_writer_span;
     if (highest != 512 * (links * ((expected - 1) / 512) + links - 1) + (expected - 1) % 512)
       fail($sformatf("mask %h: highest offset %0d", frame_mask, highest));
     if (highest >= 524288) fail("a frame left its slot");
-    $display("mask %h: %0d periods, %0d writes, highest slot offset %0d of 524287, slot %0d", frame_mask, expected,
-             writes, highest, slot);
+    // Each link must drain at 75 Mword/s alone or with one other and at one word a cycle
+    // in all with more, as the unit note states.
+    rate = 1.0e3 * (expected - 1) / (last_taken - first_taken);
+    if (rate < 0.99 * ((links <= 2) ? 75.0 : 150.0 / links))
+      fail($sformatf("mask %h: %0.1f Mword/s a link", frame_mask, rate));
+    $display("mask %h: %0d periods, %0d writes, highest slot offset %0d of 524287, slot %0d, %0.1f Mword/s a link",
+             frame_mask, expected, writes, highest, slot, rate);
   endtask
 
   // TRACE
@@ -175,10 +198,11 @@ module tb_writer_span;
     if ($test$plusargs("trace"))
       forever begin
         #(1us);
-        $display("%0t up %0d seen %0d ev %0d/%0d %h mode %0d closing %0d room %b link %0d counts %0d %0d limit %0d request %0d taken %0d %0d mask %h",
-                 $realtime, dut.view.sram_up, dut.view.core_seen, ev_valid, ev_ready, ev_data, dut.view.mode, dut.view.closing, dut.view.room, dut.view.link,
-                 dut.view.count[0], dut.view.count[1], dut.view.limit, dut.view.request,
-                 taken[0], taken[1], mask);
+        $display("%0t up %0d seen %0d ev %0d/%0d %h mode %b closing %0d full %b link %0d rest %0d %0d last %0d pending %0d taken %0d %0d mask %h",
+                 $realtime, dut.view.sram_up, dut.view.core_seen, ev_valid, ev_ready, ev_data,
+                 {dut.view.idle, dut.view.waiting, dut.view.writing, dut.view.discarding}, dut.view.closing,
+                 dut.view.full, dut.view.link_next, $signed(dut.view.rest[0]), $signed(dut.view.rest[1]), dut.view.last,
+                 dut.view.pending, taken[0], taken[1], mask);
       end
 
   // A stuck writer ends the run instead of hanging it.
@@ -192,9 +216,10 @@ module tb_writer_span;
     mask     = 0;
     frame_id = 0;
 
-    // First cycle after the reset: an open event and words are waiting. The writer takes
-    // the event at once, discards the frame because the domain is not up yet, and the
-    // frame keeps its number.
+    // First cycle after the reset: an open event and words are waiting. The ready flags
+    // leave the writer from registers that the reset cleared, so the event is taken in
+    // the second cycle. The frame is discarded because the domain is not up yet, and it
+    // keeps its number.
     ev_data  = {EVENT_OPEN, 2'b00, 4'h1, 2'b00, 2'b00, 20'd99};
     ev_valid = 1'b1;
     frame_id = 1;
@@ -205,7 +230,9 @@ module tb_writer_span;
     #1;
     sram_rst = 1'b0;
     @(negedge sram_clk);
-    if (!ev_ready) fail("open event not taken in the first cycle after the reset");
+    if (ev_ready || lb_ready != '0) fail("a ready flag was high in the first cycle after the reset");
+    @(negedge sram_clk);
+    if (!ev_ready) fail("open event not taken in the second cycle after the reset");
     @(posedge sram_clk);
     #1;
     ev_data  = {EVENT_CLOSE, 1'b0, 1'b0, 4'h0, 2'b00, 1'b0, 1'b0, 20'd99};

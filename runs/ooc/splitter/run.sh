@@ -10,14 +10,15 @@ export TMPDIR=/tmp
 cd "$root"
 
 files="rtl/common/secded_pkg.sv $(ls rtl/common/*.sv | grep -v secded_pkg | sort | tr '\n' ' ')
-  rtl/splitter/splitter_pkg.sv rtl/splitter/frame_writer_next.sv rtl/splitter/frame_writer.sv
+  rtl/splitter/splitter_pkg.sv rtl/splitter/tmr_state_reg.sv rtl/splitter/frame_writer_next.sv rtl/splitter/frame_writer.sv
   rtl/splitter/chunk_reader_next.sv rtl/splitter/chunk_reader.sv rtl/splitter/splitter_next.sv
   rtl/splitter/splitter.sv rtl/splitter/splitter_unit.sv"
 files=$(echo $files)
 
 # PLACE AND ROUTE
-# scripts/ooc.sh stops with exit 3 when a clock misses its target. The figures and the
-# triplication check are still wanted then, so the status is kept and returned at the end.
+# nextpnr exits with an error when a clock misses its target, and scripts/ooc.sh then stops
+# before it copies the figures. They and the triplication check are still wanted, so the
+# status is kept and returned at the end, and the figures are read from the log below.
 status=0
 scripts/ooc.sh "$out" splitter_unit "sram_clk=200 core_clk=120" "$seed" -- $files || status=$?
 [ -f "$out/splitter_unit.json" ] || { echo "run.sh: no netlist" >&2; exit 1; }
@@ -38,5 +39,6 @@ else
   echo "flat netlist: $(grep -c '^FAIL' "$out/tmr_flat_check.txt") failures, as it must"
 fi
 
+sed -n '/Routing complete/,$p' "$out/pnr.log" | grep "Max frequency" || status=1
 grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD" "$out/pnr.log" | head -3
 exit $status
