@@ -247,12 +247,22 @@ def place_bands(context, target, paired, previous, chain_root, band_of):
             context.unbindBel(bel)
         return False
 
+    def counterpart(kind, name, cells):
+        reference = name
+        if kind == "pair" and name in flop_of:
+            reference = flop_of[name]
+        elif kind == "chain":
+            flops = [flop_of[member] for member in cells if member in flop_of]
+            if flops:
+                reference = flops[0]
+        return re.sub(r"tmr_copy[012]", "tmr_copy", reference)
+
+    column_of = {}
     failed = []
     for region, items in sorted(groups.items()):
         unit, part = band_of[region]
         x0, y0, x1, y1 = bind_boxes(unit)[part]
         rows = slice_rows(y0, y1)
-        slots = [(x, y, s) for y in rows for x in range(x0, x1 + 1) for s in range(4)]
 
         # Chains first, longest first, each from slice A of a tile along one row. The
         # rest go in order of clock, set/reset and enable, because the flip-flops of a
@@ -272,15 +282,26 @@ def place_bands(context, target, paired, previous, chain_root, band_of):
             return tuple(nets)
 
         items.sort(key=lambda item: (item[0] != "chain", -len(item[2]), controls(item), item[1]))
+
+        # Copy 0 fills its band column by column. Copies 1 and 2 put each group in the
+        # column its counterpart in copy 0 took, or the nearest free one, so the three
+        # copies of a bit line up and their voters' nets stay short.
+        columns = list(range(x0, x1 + 1))
         cursor = 0
         for kind, name, cells in items:
-            placed = False
-            if kind == "chain":
-                length = (len(cells) + 1) // 2
-                for y in rows:
-                    for x in range(x0, x1 + 1):
-                        if x + (length - 1) // 4 > x1:
-                            break
+            key = (unit, counterpart(kind, name, cells))
+            target = column_of.get(key) if part > 0 else None
+            if target is None:
+                order = columns[cursor:] + columns[:cursor]
+            else:
+                order = sorted(columns, key=lambda x: (abs(x - target), x))
+            placed = None
+            for x in order:
+                if kind == "chain":
+                    length = (len(cells) + 1) // 2
+                    if x + (length - 1) // 4 > x1:
+                        continue
+                    for y in rows:
                         bindings = []
                         for index, member in enumerate(cells):
                             step = index // 2
@@ -289,29 +310,35 @@ def place_bands(context, target, paired, previous, chain_root, band_of):
                             if member in flop_of:
                                 bindings.append((f"{site}.FF{index % 2}", flop_of[member]))
                         if bind_all(bindings):
-                            placed = True
+                            placed = x
                             break
-                    if placed:
-                        break
-            else:
-                for offset in range(len(slots)):
-                    x, y, s = slots[(cursor + offset) % len(slots)]
-                    site = f"X{x}/Y{y}/SLICE{SLICES[s]}"
-                    for half in (0, 1):
-                        if kind == "pair":
-                            bindings = [(f"{site}.K{half}", name)]
-                            if name in flop_of:
-                                bindings.append((f"{site}.FF{half}", flop_of[name]))
-                        else:
-                            bindings = [(f"{site}.FF{half}", name)]
-                        if bind_all(bindings):
-                            placed = True
+                else:
+                    for y in rows:
+                        for slice_index in range(4):
+                            site = f"X{x}/Y{y}/SLICE{SLICES[slice_index]}"
+                            for half in (0, 1):
+                                if kind == "pair":
+                                    bindings = [(f"{site}.K{half}", name)]
+                                    if name in flop_of:
+                                        bindings.append((f"{site}.FF{half}", flop_of[name]))
+                                else:
+                                    bindings = [(f"{site}.FF{half}", name)]
+                                if bind_all(bindings):
+                                    placed = x
+                                    break
+                            if placed is not None:
+                                break
+                        if placed is not None:
                             break
-                    if placed:
-                        cursor = (cursor + offset) % len(slots)
-                        break
-            if not placed:
+                if placed is not None:
+                    break
+            if placed is None:
                 failed.append(f"{unit} copy {part}: no site in its band for {kind} {name}")
+                continue
+            if part == 0:
+                column_of[key] = placed
+            if target is None:
+                cursor = columns.index(placed)
     return failed
 
 
