@@ -284,6 +284,56 @@ The reset taps, the SRAM controller's skid, the stitcher's order stage and the c
      - Open, in the README's LUT list.
      - Unit report of ``make synth``
 
+Review of the frame writer's intakes
+------------------------------------
+
+The frame writer's intakes, request entries and two-step event decode were reviewed from the requirements and the writer's part of the splitter note only. Two wording points were fixed in the text and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R5-1
+     - With both write request entries held (a scrub step at four links), the text had the next entry take the turn link's address and codeword in every cycle, which would overwrite a held word.
+     - high
+     - The design loads an entry only while one is free; the text now says so.
+     - ``tb/splitter: rate``, ``tb/top`` runs with scrub at four links
+   * - R5-2
+     - After an ingest reset in mid-frame, the receivers may open the next frame while the writer still holds the lost one, and its intakes can take the new frame's first word on each link into the old frame before the open event's decision lowers their flags, five or more cycles after the event is taken.
+     - high
+     - Open. Depends on the relative delays of the link buffer and event queue crossings, which the text does not give.
+     - None beyond ``tb/top: resets_a`` and ``resets_b``
+   * - R5-3
+     - The intake flags follow a count load two cycles late, while the text forbids a take only in the cycle after the load, and it does not say when the intakes restart after a trim or an ingest cut.
+     - medium
+     - Open.
+     - None
+   * - R5-4
+     - The upset run left out copy 0 of the intake ready flags.
+     - medium
+     - The flags drive the ports through their vote, and the upset run now hits every copy.
+     - ``tb/splitter: upset``
+   * - R5-5
+     - The margin between a shortening close and the next frame's words is argued only for a stop's 32 idle periods, not for a cut after a refused transfer.
+     - low
+     - Open.
+     - None
+   * - R5-6
+     - The messages of a denied frame (``FRAME_WRITTEN``, and ``GAP`` for a link that loses lock in it) are not specified, and taking a frame's first word before the slot answer is not listed as a deviation from the protocol note.
+     - low
+     - Open.
+     - None
+   * - R5-7
+     - The splitter note says the link buffers flush on the ingest side only at an ingest reset, the link receiver note that they flush jointly with the frame writer.
+     - medium
+     - Open.
+     - None
+
 Findings from verification and implementation
 ---------------------------------------------
 

@@ -94,9 +94,10 @@ A link drains at up to 75 Mword/s alone or with one other link, 50 Mword/s with 
 37.5 Mword/s with four, one word a cycle in all, as before. A word given on goes to one of
 two request entries, which go to the SRAM port in order. The intakes only need to know
 whether both entries are held, which is a register, so neither the intakes nor the link
-buffers ever wait on the SRAM port's ready in the same cycle. The entry to be loaded next
-takes the address and codeword of the link whose turn it is in every cycle, whether a word
-is given or not. A word goes to slot offset ``512 * (n * (t div 512) + r) + t mod 512`` (the
+buffers ever wait on the SRAM port's ready in the same cycle. While an entry is free,
+the entry to be loaded next takes the address and codeword of the link whose turn it is in
+every cycle, whether a word is given or not. While both are held, neither is loaded and no
+word is given on. A word goes to slot offset ``512 * (n * (t div 512) + r) + t mod 512`` (the
 data formats document, section Frame in an SRAM slot). Each link keeps its word in the
 block and its chunk, which starts at its rank ``r`` and grows by ``n`` at the end of each
 block, so no multiplier or adder of the count sits in the address.
@@ -591,7 +592,7 @@ shared and the records moved into one RAM.
 Placed alone, the unit takes 8,739 TRELLIS_COMB and 6,089 TRELLIS_FF (12,770 and 4,626
 before). The registered queue heads, the per-link counters and chunk numbers and the other
 timing changes cost 712 TRELLIS_COMB and 356 TRELLIS_FF of that (Frame writer and splitter
-out of context, section Timing), and the intakes with the rest of the 200 MHz work another
+out of context, section Timing), and the intakes with the rest of the pipelining another
 1,101 TRELLIS_COMB and 1,819 TRELLIS_FF (Frame writer and splitter out of context, section
 Intakes and sram_clk). The writer's state grew from 243 to 640 bits, most of it registered
 compares, counts and addresses formed a cycle ahead, each in three copies. The per-part
@@ -735,10 +736,9 @@ behavioural engines and a behavioural stitcher. It checks:
      - output paused until frames are denied, a double error in an SRAM word
    * - ``upset``
      - one bit of one copy of every protected register class (including the record latches,
-       the record RAM request, the two queue heads, the command landing register and copies
-       1 and 2 of the intake ready flags), queue entry and record RAM word, every 300 to
-       1,500 cycles during traffic. Copy 0 of the ready flags is left out, see Protected
-       state
+       the record RAM request, the two queue heads, the command landing register and the
+       intake ready flags), queue entry and record RAM word, every 300 to
+       1,500 cycles during traffic
    * - ``tc_*``
      - the directed tests of the protocol note that concern this unit, under their names
 

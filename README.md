@@ -29,7 +29,8 @@ Other commands:
 | Command | What it does |
 |---|---|
 | `make lint`, `make synth`, `make pack-only` | the flow stages of CI |
-| `make full` | synthesis, four seeds of place and route with the floorplan, bitstream of the committed seed and every report; `NO_FLOORPLAN=1` places without the sub-boxes |
+| `make full` | synthesis, four seeds of place and route with the floorplan, bitstream of the committed seed and every report; `NO_FLOORPLAN=1` places without the copy bands |
+| `make bands` | places the synthesized netlist without the floorplan and writes the copy bands to `constraints/bands.json` |
 | `make negative-flow` | the flow checks on planted faults (needs a routed seed) |
 | `make ooc` | every unit placed and routed alone at a third above its clocks |
 | `make -C tb/<unit> test` | one unit's testbench (`full` where a unit has long runs) |
@@ -43,34 +44,35 @@ Other commands:
 
 ## Status
 
-The figures below come from the runs recorded under `runs/`, each named with its record. The whole-design figures are those of `runs/full/2026-12-21-b`: synthesis of the RTL at commit `3e4dd95` and four seeds placed with the flow of commit `72d3d74`. Later commits changed the splitter's timing paths, the stitcher's and transmitter's reset and power-up behaviour, and the core-reset frame count; they were not placed and routed. `.ci/run` passed all 14 stages on a clean checkout of commit `7baa9b1` with an empty home folder in 30 minutes, while four place-and-route seeds ran beside it; the splitter's stage, with its planted-fault builds, took 26 of them. The commits after it change only documents, run records and the placement picture script.
+The figures below come from the runs recorded under `runs/`, each named with its record. The routed whole-design figures are those of `runs/full/2026-12-21-b`: the RTL of commit `3e4dd95`, placed without the floorplan. The floorplanned run `runs/full/2026-12-21-c` took the RTL of commit `876c744` (reset taps, SRAM skid, stitcher order stage) through synthesis and placement with the copy bands on four seeds, but did not route. The frame writer's intakes (commit `fdaadb7`) and the alignment of the copies in their bands (commit `c580b77`) have not been through a whole-design run. CI_LINE
 
 Met:
 
 - The formats, unit interfaces, clock and reset plan with every crossing, pin plan, I/O timing budgets, protocols and host interface are written in `doc/`. The pin checker passes on all 242 ports and 282 pads (`doc/pins.rst`).
 - The bit-exact model decodes every generated scene class at full 4 MB frames with a matching CRC, and its 481 tests pass. Compression ratios range from 1.54 (terrain) to 3.73 (saturated), and random data goes raw (`runs/model/compression.rst`).
 - The Murphi models of the three protocols pass, and all 18 broken variants are caught (`runs/murphi/README.md`).
-- Every unit is built at full size and passes its own testbench, with upset injection in every class of protected register and RAM word and planted faults that each testbench must catch.
+- Every unit is built at full size and passes its own testbench, with planted faults that each testbench must catch, and with upset injection in every class of protected register and RAM word except the SRAM controller's registers (known issue 11).
 - The whole chain runs end to end at full width in the top-level testbench on the real pins: four links with lane skew, phase drift, stops and restarts, dropouts and framing errors, two SRAM models, six engines, the mass memory with flow control and the SPI host. The captured stream decodes bit-exact with the model, CRC included, in all nine CI runs, among them every domain reset alone and the review findings DR-1, DR-5 and DR-8. Three power-up states give identical outputs at every reference clock edge (`make -C tb/top xcheck`).
 - CI plants the faults of `tests/cases/mutants/table.tsv` in copies of the design and constraints; all nine active rows are caught (`doc/mutants.rst`).
-- The three copies of all 638 triplicated registers survive synthesis of the whole design.
-- The whole design places and routes on the device without the floorplan on all four seeds (`runs/full/2026-12-21-b`, 79% of the logic cells), and on seed 1 every synchronizer first stage is reached within its bound and the routed configuration packs into a bitstream.
-- Out of context at a third over their clocks: engine 130.1 and 203.4 MHz against 120 and 200 (`runs/ooc/engine/record.rst`), stitcher 137.2 MHz against 120 (`runs/ooc/stitcher/record.rst`), reorder buffer 125.1 MHz against 120 (`runs/ooc/reorder/record.rst`), SRAM controller 216.2 to 221.9 MHz against 200 (`runs/ooc/sram/record.rst`), register bus 127.2 MHz against 120 (`runs/ooc/regbus/record.rst`), splitter `core_clk` 121.8 to 127.1 MHz against 120 (`runs/ooc/splitter/record.rst`), link receivers' `ingest_clk` 112.8 to 119.9 MHz against 107 (`runs/ooc/link/record.rst`).
+- The three copies of all 734 triplicated registers survive synthesis of the whole design (`runs/full/2026-12-21-c`).
+- Every domain reset reaches its units through registered, triplicated taps, the SRAM controller's ready is registered, and the stitcher takes the order queue through a stage of its own, which removes the worst paths of `core_clk`, `sram_clk` and `tx_div_clk` in the last routed run (review findings V-5, V-7 and V-8). Their effect on the routed design is not measured yet.
+- With the copy bands, the placement of the whole design legalises on all four seeds (`runs/full/2026-12-21-c`). The pre-place script bound all 17,454 protected flip-flops to their own copy's bands and reported none in another copy's band; the placement check itself was not run, because no seed wrote a placed netlist. Without them, the design routes on all four seeds (`runs/full/2026-12-21-b`), and on seed 1 every synchronizer first stage is reached within its bound and the routed configuration packs into a bitstream.
+- Out of context at a third over their clocks: engine 130.1 to 135.5 MHz and 202.3 to 216.2 MHz against 120 and 200 (`runs/ooc/engine/record.rst`), stitcher 135.1 to 136.7 MHz against 120 (`runs/ooc/stitcher/record.rst`), reorder buffer 125.1 MHz against 120 (`runs/ooc/reorder/record.rst`), SRAM controller with its skid 204.3 to 220.5 MHz against 200 (`runs/ooc/sram/record.rst`), register bus 127.2 MHz against 120 (`runs/ooc/regbus/record.rst`), splitter `core_clk` 131.9 to 135.6 MHz against 120 (`runs/ooc/splitter/record.rst`), link receivers' `ingest_clk` 112.8 to 119.9 MHz against 107 (`runs/ooc/link/record.rst`).
 
-Not met: `core_clk`, `sram_clk` and, on three of four seeds, `tx_div_clk` of the whole design; the separation of the copies by placement; the LUT estimates of five units; the link receivers' block RAM estimate. The known issues below give each with its cause.
+Not met: every clock of the whole design at once; a routed placement with the copies in their bands; the splitter's `sram_clk` out of context; the LUT estimates of five units; the link receivers' block RAM estimate. The known issues below give each with its cause.
 
 ## Known issues
 
 Every missed target, failing test and part not yet built is listed here with its reason. The design review's own table (`doc/design_review.rst`) gives each review finding, its fix and its test.
 
-1. **TMR copies not separated by placement.** With the floorplan, the static placer's strict legaliser does not finish: it places the largest clusters first, so LUT and flip-flop pairs of neighbouring logic fill a sub-box, and it never rips up clustered cells to make room for a bound one. Four attempts failed this way (every cell carrying a copy's name bound; only the copies' flip-flops with their paired LUTs and carry chains bound; the same with the acquisition control in a box of its own; each copy's region grown by eight tiles across the split), each stopped in legalisation after 20 to 50 minutes, and the heap placer gave up after 180 million attempts on a bound LUT and on a carry chain (`doc/floorplan.rst`, `runs/full/2026-12-21-b`). Untried: binding the unconstrained logic of each unit to its box as well, so that no neighbouring logic can fill a sub-box, after resizing the boxes to the measured units (review finding R3-12). The full run in `runs/full/2026-12-21-b` was therefore placed without the floorplan, and its TMR placement check fails, as it must. The three copies do survive synthesis (TMR netlist check, 638 registers, 15,645 flip-flops).
-2. **Timing of the whole design.** In the full run without the floorplan, `ingest_clk` meets 80 MHz and `ref_clk` 40 MHz on all four seeds, and each forwarded link clock meets 160 MHz on at least two, but `core_clk` reaches 64 to 78 MHz against 90 and `sram_clk` 65 to 83 against 150 on every seed, and `tx_div_clk` 99 to 168 against 140, met on seed 4 only (`runs/full/2026-12-21-b`). No seed meets every clock. The worst paths are the voted domain resets, distributed combinationally across the die in one cycle, the frame writer's take decision running through the SRAM controller and the chunk reader into the link buffers' drain in one cycle, and the spread of units without a floorplan.
-3. **Out-of-context timing misses.** The splitter's `sram_clk` reaches 125 to 130 MHz against 200, below its own 150 MHz; the remaining paths are the frame writer's event decode, the chunk-number adders and the reader's issue count, 65 to 77% routing (`runs/ooc/splitter/record.rst`). The link receiver group's `sram_clk` reaches 155.5 MHz against 200, inside the event queue primitive (`runs/ooc/link/record.rst`). The transmitter's `tx_clk` reaches 169 to 184 MHz against 187 on four seeds (`runs/ooc/tx/record.rst`). The dual-clock ECC FIFO's write sides reach 163 to 183 MHz and the 512-word read side 197 to 199 MHz against the primitives' own 200 MHz check, and the event queue's read side 198.7 MHz (`runs/ooc/common/record.rst`).
-4. **LUTs over the requirements' estimates** (whole-design synthesis of commit `3e4dd95`, unit report): link receivers 12,153 against 3,600, frame writer and splitter 8,830 against 4,500 (7,713 out of context after its later timing changes), stitcher 5,710 against 3,800, transmitter 3,879 against 1,400, register bus 5,638 against 2,600; total 63,691 against 48,300 (76% of the device). The main costs are the voters and mismatch monitors of every protected bit, and the dual-clock ECC FIFOs of about 1,950 LUTs each (four link buffers and the transmitter FIFO). The engines (21,325 against 25,200), SRAM controllers (3,813 against 4,800) and reorder buffer (2,343 against 2,400) are within theirs.
+1. **No routed placement with the copies in their bands.** The pre-place script now places each copy's protected flip-flops, with their paired LUTs and carry chains, in bands of its own and keeps all other flip-flops off them, because the static placer ignores regions while it solves and its legaliser never placed cells bound to sub-boxes (review finding V-6, `doc/floorplan.rst`). Every seed then legalised, but the placement carried 1.8 times the wire length of one without bands, and neither nextpnr router converged: after 70 minutes about 203,000 arcs were unrouted on the default router, and `router2` kept 65,000 wires overused after six iterations (`runs/full/2026-12-21-c`). The copies of each bit had drifted apart along their bands. Commit `c580b77` lines them up, and has not been routed. The routed run `runs/full/2026-12-21-b` was placed without the floorplan, and its TMR placement check fails, as it must.
+2. **Timing of the whole design.** The last routed run (`runs/full/2026-12-21-b`, no floorplan, RTL of commit `3e4dd95`) meets `ingest_clk` at 80 MHz and `ref_clk` at 40 MHz on all four seeds and each forwarded link clock on at least two, but `core_clk` reaches 64 to 78 MHz against 90 and `sram_clk` 65 to 83 against 150 on every seed, and `tx_div_clk` 99 to 168 against 140, met on seed 4 only. No seed meets every clock. The worst paths of that run (the domain resets, the frame writer's take through the SRAM controller's ready, the splitter-stitcher order queue) have been cut since, but no routed run shows the result. The placer's estimates of the floorplanned run (`runs/full/2026-12-21-c`) were 47 to 50 MHz for `core_clk`, `ingest_clk` and `sram_clk`, below those without the floorplan, because of the wire length in issue 1.
+3. **Out-of-context timing misses.** The splitter's `sram_clk` reaches 151 to 188 MHz against 200 after the frame writer's intakes and pipelining (125 to 130 before). It meets its own 150 MHz on four seeds, and three of the remaining paths lie in the dual-clock queue primitives (`runs/ooc/splitter/record.rst`). The link receiver group's `sram_clk` reaches 155.5 MHz against 200, inside the event queue primitive (`runs/ooc/link/record.rst`). The transmitter's `tx_clk` reaches 169 to 184 MHz against 187 on four seeds (`runs/ooc/tx/record.rst`). The dual-clock ECC FIFO's write sides reach 163 to 183 MHz and the 512-word read side 197 to 199 MHz against the primitives' own 200 MHz check, and the event queue's read side 198.7 MHz (`runs/ooc/common/record.rst`).
+4. **LUTs over the requirements' estimates** (whole-design synthesis of commit `876c744`, unit report): link receivers 12,266 against 3,600, frame writer and splitter 10,581 against 4,500 (8,739 out of context after the intakes, from 7,638), stitcher 5,742 against 3,800, transmitter 4,285 against 1,400, register bus 3,693 against 2,600; total 66,911 against 48,300 (80% of the device). The main costs are the voters and mismatch monitors of every protected bit, the dual-clock ECC FIFOs of about 1,950 LUTs each (four link buffers and the transmitter FIFO), and, since this session, 52 reset taps (about 208 LUTs) and the stitcher's order stage in three copies (687 LUTs). The engines (23,197 against 25,200), SRAM controllers (4,757 against 4,800) and reorder buffer (2,390 against 2,400) are within theirs. The split between the register bus and the splitter in the unit report moved by about 1,750 LUTs with the reset tap names and was not traced.
 5. **Block RAMs.** The link receivers take 16 against 8: a 512-word link buffer needs four block RAMs because its scrub walker reads and writes on the write port and a true dual port is 18 bits wide. The whole design uses 98 of the 110 estimated.
-6. **A transient in a shared next-state cone is not masked.** The link receivers, splitter, stitcher, register bus and transmitter status form the next state of most protected registers once, from one vote, to save area. An upset in a stored copy is still outvoted, but a transient in that one voter or logic cone at a clock edge reaches all three copies (review finding V-4, `doc/protection.rst`).
-7. **Open review findings.** R3-2 (an ingest reset without a later open event leaves the frame holding its slot), R3-3 (a message in a queue at a core reset can be lost or counted twice), R3-5 (SRAM address and pad upsets), R3-6 (training length against the relock time), R3-7 (relock flag on every restart near the window edge), R3-11 (one voter after the three synchronizers feeds all three copies), R3-12 (the unit boxes were sized on the estimates), R3-13 (read-to-write turnaround on the SRAM bus), R3-15 (single data-path flops) and the unchecked bounds of R3-16 (held-data paths, ring entries, gearing start-up) are open; the slot model has no ingest or core reset, and the scrub model does not cover the write-back hold.
+6. **A transient in a shared next-state cone is not masked.** The link receivers, splitter, stitcher, register bus and the transmitter's status pulses and framer form the next state of most protected registers once, from one vote, to save area. An upset in a stored copy is still outvoted, but a transient in that one voter or logic cone at a clock edge reaches all three copies (review finding V-4, `doc/protection.rst`).
+7. **Open review findings.** R3-2 (an ingest reset without a later open event leaves the frame holding its slot), R3-3 (a message in a queue at a core reset can be lost or counted twice), R3-5 (SRAM address and pad upsets), R3-6 (training length against the relock time), R3-7 (relock flag on every restart near the window edge), R3-11 (one voter after the three synchronizers feeds all three copies), R3-12 (the unit boxes were sized on the estimates), R3-13 (read-to-write turnaround on the SRAM bus), R3-15 (single data-path flops), the unchecked bounds of R3-16 (held-data paths, ring entries, gearing start-up), R4-3 (other copies' voters in a band's LUT sites), R4-5 (reset tap bound B5 unchecked), R4-7 (a runt pulse on a PLL lock output can reset part of a domain through the taps), R4-8 (tap release nets to far loads), R4-9 (the testbench records the voted resets, two cycles ahead of the taps), R4-10 and R4-11 (the SRAM scrub with the skid is not model-checked, and its stage list and race table disagree at one offset), R4-12 (the stitcher's order stage cost), R5-2 (after an ingest reset the writer's intakes may take the next frame's first words into the lost frame), R5-3 (the intake flags follow a count load two cycles late), R5-5 to R5-7 (margins and messages of the writer's text) are open; the slot model has no ingest or core reset, and the scrub model does not cover the write-back hold.
 8. **Not yet run or measured.** Line coverage of the testbenches (the requirement is 90%), the smoke test on the synthesized netlist, the full-length top-level runs (`make -C tb/top full`; DR-2's `span` showed the slot end but failed on a testbench fault fixed since, and was not rerun), and hold figures: nextpnr-ecp5 0.11 writes none for these runs.
 9. **Four-state run.** `make -C tb/top four_state` (Icarus 13) does not compile: assignment patterns with `default:` in the splitter package, a struct assigned both continuously and in an `always_ff` in the engine, and variable-index part selects in the link receivers and the frame writer. The two-state stand-in `make -C tb/top xcheck` (three power-up states compared edge by edge) passes.
-10. **Checks that passed planted faults they should catch** (found by probing the planted-fault runner, not yet table rows): the floorplan table check passes a box moved or shrunk into free space, and `pinplan.py check --lpf` does not check `FREQUENCY` lines.
-11. **Smaller open points.** `ecc_scrub` reports a single error in its decide cycle while the protocols note counts it at the write-back; the reorder bank's walker (seven words in flight) is not model-checked; the frame writer drops a gap or close event without an open one silently, where the protocols note calls an unexpected message a design error; the top level ORs two link flags just before a synchronizer, which can glitch; the transmitter's two-bit flush state crosses as a bundle whose two bits can change together; the top-level front-end model repeats much of the link testbench's front-end model.
+10. **Checks that passed planted faults they should catch** (found by probing the planted-fault runner, not yet table rows): the floorplan table check passes a box or band moved or shrunk into free space, and `pinplan.py check --lpf` does not check `FREQUENCY` lines. Planted-fault rows m7 and m9 move unit boxes, which no longer decide where anything is placed.
+11. **Smaller open points.** `ecc_scrub` reports a single error in its decide cycle while the protocols note counts it at the write-back; the reorder bank's walker (seven words in flight) is not model-checked; the frame writer drops a gap or close event without an open one silently, where the protocols note calls an unexpected message a design error; the top level ORs two link flags just before a synchronizer, which can glitch; the transmitter's two-bit flush state crosses as a bundle whose two bits can change together; the top-level front-end model repeats much of the link testbench's front-end model; no CI testbench upsets the SRAM controller's registers, its new skid included (a run outside CI raised one mismatch for each of 2,673 single-copy upsets with the traffic correct); a close event now takes up to seven cycles to stop the frame writer's intakes, which is safe after a stop's 32 idle periods but not simulated for a frame cut on a full buffer followed at once by the next; the generic `tmr_state_reg` with its pipelined monitor sits in the splitter's folder, not in the protection primitives.
