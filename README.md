@@ -44,7 +44,7 @@ Other commands:
 
 ## Status
 
-The figures below come from the runs recorded under `runs/`, each named with its record. The routed whole-design figures are those of `runs/full/2026-12-21-b`: the RTL of commit `3e4dd95`, placed without the floorplan. The floorplanned run `runs/full/2026-12-21-c` took the RTL of commit `876c744` (reset taps, SRAM skid, stitcher order stage) through synthesis and placement with the copy bands on four seeds, but did not route. The frame writer's intakes (commit `fdaadb7`) and the alignment of the copies in their bands (commit `c580b77`) have not been through a whole-design run. CI_LINE
+The figures below come from the runs recorded under `runs/`, each named with its record. The routed whole-design figures are those of `runs/full/2026-12-21-b`: the RTL of commit `3e4dd95`, placed without the floorplan. The floorplanned run `runs/full/2026-12-21-c` took the RTL of commit `876c744` (reset taps, SRAM skid, stitcher order stage) through synthesis and placement with the copy bands on four seeds, but did not route. The frame writer's intakes (commit `fdaadb7`) and the alignment of the copies in their bands (commit `c580b77`) have not been through a whole-design run. `python3 scripts/ci.py`, the test command that `.ci/run` calls, passed all 14 stages on a clean export of commit `6da1deb` with an empty home folder in 19 minutes, while two place-and-route runs used other cores. The commits after it change only documents and run records.
 
 Met:
 
@@ -65,8 +65,8 @@ Not met: every clock of the whole design at once; a routed placement with the co
 
 Every missed target, failing test and part not yet built is listed here with its reason. The design review's own table (`doc/design_review.rst`) gives each review finding, its fix and its test.
 
-1. **No routed placement with the copies in their bands.** The pre-place script now places each copy's protected flip-flops, with their paired LUTs and carry chains, in bands of its own and keeps all other flip-flops off them, because the static placer ignores regions while it solves and its legaliser never placed cells bound to sub-boxes (review finding V-6, `doc/floorplan.rst`). Every seed then legalised, but the placement carried 1.8 times the wire length of one without bands, and neither nextpnr router converged: after 70 minutes about 203,000 arcs were unrouted on the default router, and `router2` kept 65,000 wires overused after six iterations (`runs/full/2026-12-21-c`). The copies of each bit had drifted apart along their bands. Commit `c580b77` lines them up, and has not been routed. The routed run `runs/full/2026-12-21-b` was placed without the floorplan, and its TMR placement check fails, as it must.
-2. **Timing of the whole design.** The last routed run (`runs/full/2026-12-21-b`, no floorplan, RTL of commit `3e4dd95`) meets `ingest_clk` at 80 MHz and `ref_clk` at 40 MHz on all four seeds and each forwarded link clock on at least two, but `core_clk` reaches 64 to 78 MHz against 90 and `sram_clk` 65 to 83 against 150 on every seed, and `tx_div_clk` 99 to 168 against 140, met on seed 4 only. No seed meets every clock. The worst paths of that run (the domain resets, the frame writer's take through the SRAM controller's ready, the splitter-stitcher order queue) have been cut since, but no routed run shows the result. The placer's estimates of the floorplanned run (`runs/full/2026-12-21-c`) were 47 to 50 MHz for `core_clk`, `ingest_clk` and `sram_clk`, below those without the floorplan, because of the wire length in issue 1.
+1. **No routed placement with the copies in their bands.** The pre-place script now places each copy's protected flip-flops, with their paired LUTs and carry chains, in bands of its own and keeps all other flip-flops off them, because the static placer ignores regions while it solves and its legaliser never placed cells bound to sub-boxes (review finding V-6, `doc/floorplan.rst`). Every seed then legalised, but the placement carried 1.8 times the wire length of one without bands, and neither nextpnr router converged: after 70 minutes about 203,000 arcs were unrouted on the default router, and `router2` kept 65,000 wires overused after six iterations (`runs/full/2026-12-21-c`). Lining the three copies of each bit up in their bands (commit `c580b77`) shortened the placement by only 3%. The bands fix a quarter of the cells at positions taken from another netlist's placement, and the solver's own solution is already 1.5 times as long; deriving the bands from a placement of the same netlist is the next step. The routed run `runs/full/2026-12-21-b` was placed without the floorplan, and its TMR placement check fails, as it must.
+2. **Timing of the whole design.** The last routed run (`runs/full/2026-12-21-b`, no floorplan, RTL of commit `3e4dd95`) meets `ingest_clk` at 80 MHz and `ref_clk` at 40 MHz on all four seeds and each forwarded link clock on at least two, but `core_clk` reaches 64 to 78 MHz against 90 and `sram_clk` 65 to 83 against 150 on every seed, and `tx_div_clk` 99 to 168 against 140, met on seed 4 only. No seed meets every clock. The worst paths of that run (the domain resets, the frame writer's take through the SRAM controller's ready, the splitter-stitcher order queue) have been cut since. The netlist of commit `876c744` routed without the floorplan on seed 1 reaches `tx_div_clk` 182.0 MHz (99.3 before), `sram_clk` 84.5 (67.1), `core_clk` 78.8 (78.0) and `ingest_clk` 78.4 (88.2), and three link clocks miss 160 MHz; its worst paths run from reset tap copies that the free placement left far from their loads, and from the acquisition state across the die (`runs/full/2026-12-21-c`). In the placer's estimates for the netlist of commit `876c744` without the floorplan, `sram_clk` rose from 51 to 68 MHz and `tx_div_clk` from 65 to 179 MHz against the netlist of `runs/full/2026-12-21-b`, while `core_clk` stayed at 53 MHz; with the bands all three domain clocks were estimated at 47 to 50 MHz, because of the wire length in issue 1 (`runs/full/2026-12-21-c`).
 3. **Out-of-context timing misses.** The splitter's `sram_clk` reaches 151 to 188 MHz against 200 after the frame writer's intakes and pipelining (125 to 130 before). It meets its own 150 MHz on four seeds, and three of the remaining paths lie in the dual-clock queue primitives (`runs/ooc/splitter/record.rst`). The link receiver group's `sram_clk` reaches 155.5 MHz against 200, inside the event queue primitive (`runs/ooc/link/record.rst`). The transmitter's `tx_clk` reaches 169 to 184 MHz against 187 on four seeds (`runs/ooc/tx/record.rst`). The dual-clock ECC FIFO's write sides reach 163 to 183 MHz and the 512-word read side 197 to 199 MHz against the primitives' own 200 MHz check, and the event queue's read side 198.7 MHz (`runs/ooc/common/record.rst`).
 4. **LUTs over the requirements' estimates** (whole-design synthesis of commit `876c744`, unit report): link receivers 12,266 against 3,600, frame writer and splitter 10,581 against 4,500 (8,739 out of context after the intakes, from 7,638), stitcher 5,742 against 3,800, transmitter 4,285 against 1,400, register bus 3,693 against 2,600; total 66,911 against 48,300 (80% of the device). The main costs are the voters and mismatch monitors of every protected bit, the dual-clock ECC FIFOs of about 1,950 LUTs each (four link buffers and the transmitter FIFO), and, since this session, 52 reset taps (about 208 LUTs) and the stitcher's order stage in three copies (687 LUTs). The engines (23,197 against 25,200), SRAM controllers (4,757 against 4,800) and reorder buffer (2,390 against 2,400) are within theirs. The split between the register bus and the splitter in the unit report moved by about 1,750 LUTs with the reset tap names and was not traced.
 5. **Block RAMs.** The link receivers take 16 against 8: a 512-word link buffer needs four block RAMs because its scrub walker reads and writes on the write port and a true dual port is 18 bits wide. The whole design uses 98 of the 110 estimated.

@@ -1,6 +1,6 @@
 # Floorplanned run of pcu_top: bands legalise, routing does not converge
 
-This run took the RTL of commit `876c744` (the reset taps, the SRAM controller's skid, the stitcher's order stage and the transmitter's per-copy status counters) through synthesis, and four seeds of place and route with the copy bands of the flow of commit `2eb6c7e` (`make synth`, then `make -j 4 seeds FROZEN_NETLIST=1`). For the first time every placement with the floorplan legalised. None of them routed: the placement with the bands has about 1.8 times the wire length of one without, and both of nextpnr's routers stalled with tens of thousands of overused wires. No seed produced a routed netlist, timing figures, a bitstream or a TMR placement result, and the frame writer's intakes (commit `fdaadb7`) are not in this netlist.
+This run took the RTL of commit `876c744` (the reset taps, the SRAM controller's skid, the stitcher's order stage and the transmitter's per-copy status counters) through synthesis, and four seeds of place and route with the copy bands of the flow of commit `2eb6c7e` (`make synth`, then `make -j 4 seeds FROZEN_NETLIST=1`). For the first time every placement with the floorplan legalised. None of them routed: the placement with the bands has about 1.8 times the wire length of one without, and both of nextpnr's routers stalled with tens of thousands of overused wires. No seed produced a routed netlist, timing figures, a bitstream or a TMR placement result, and the frame writer's intakes (commit `fdaadb7`) are not in this netlist. Lining the copies up in their bands did not shorten the wire length much.
 
 ## Synthesis
 
@@ -45,9 +45,34 @@ Info:     iter=5 wires=1368648 overused=65846 overuse=69826 archfail=NA
 
 Seed 3 still had 65,369 wires overused at its sixth iteration. All six runs were stopped.
 
+## Copies lined up, and the same netlist without bands
+
+The script first placed each copy's groups in its band one after another in name order, so the three copies of a bit drifted apart along their bands. Commit `c580b77` makes copy 0 fill its band column by column and puts each group of copies 1 and 2 in the column of its counterpart. On seed 1 this changed little, so the drift was not the main cause. The same netlist without the floorplan was placed for comparison on seed 1.
+
+| Seed 1 | Wire length after legalisation | After refinement | `ingest_clk` | `core_clk` | `sram_clk` | `tx_div_clk` |
+|---|---|---|---|---|---|---|
+| bands, copies in name order | 958,541 | 851,901 | 47.7 | 47.8 | 44.5 | 93.9 |
+| bands, copies lined up | 955,461 | 824,281 | 46.7 | 46.5 | 46.6 | 114.6 |
+| no floorplan | 587,572 | 476,605 | 63.2 | 52.6 | 68.4 | 178.6 |
+| no floorplan, netlist of commit `3e4dd95` (`runs/full/2026-12-21-b`) | 547,129 | 454,259 | 58.5 | 55.2 | 51.0 | 65.0 |
+
+All clock figures are the placer's estimates in MHz. Without the floorplan, the estimates for `sram_clk` and `tx_div_clk` rose by a third and by nearly three times against the netlist before the reset taps, the SRAM skid and the order stage, while `core_clk` stayed where it was. 
+
+The placement without the floorplan was routed completely (`--router router1`, seed 1, 6 errors, all of them failed clocks):
+
+| Clock | Target (MHz) | `runs/full/2026-12-21-b`, seed 1 | This netlist, seed 1 |
+|---|---|---|---|
+| `ingest_clk` | 80 | 88.2 | 78.4 FAIL |
+| `core_clk` | 90 | 78.0 FAIL | 78.8 FAIL |
+| `sram_clk` | 150 | 67.1 FAIL | 84.5 FAIL |
+| `tx_div_clk` | 140 | 99.3 FAIL | 182.0 |
+| `fe_clk[0]` to `fe_clk[3]` | 160 | 141.6 to 240.3, two FAIL | 129.1 to 240.7, three FAIL |
+
+Without the floorplan the placer leaves reset tap copies far from their loads: the worst `core_clk` path runs from a copy of `splitter.scheduler_reset` at (20,25) to the scheduler at (107,54), 11.4 ns of routing, and the worst `fe_clk[2]` path from a copy of link 2's capture tap at (34,14) to the pads at (3,87). The worst `ingest_clk` path runs from the acquisition state at (14,84) to (89,6), and the worst `sram_clk` path starts in the event queue's read pointer. The bands are meant to hold each tap with its unit, so this run shows what the RTL changes gave, not what the floorplan will.
+
 ## Cause and next step
 
-The script placed each copy's groups in its band one after another in name order. A copy with more LUTs paired to its flip-flops (copy 2 takes the LUTs of the shared next state) filled its band faster, so the three copies of one bit drifted apart along their bands, up to tens of columns. Every voter and every shared next-state cone then pulls on three distant points, which the wire length shows. Commit `c580b77` makes copy 0 fill its band column by column and puts each group of copies 1 and 2 in the column of its counterpart. That placement has not been routed yet.
+The bands fix about a quarter of the design's cells before the solver starts, at positions taken from another netlist's placement and moved apart wherever bands met. Every voter and shared next-state cone of a unit is then pulled towards its bands, and the analytic solution before legalisation is already about 1.5 times as long as one without bands. The next step is to derive the bands from a placement of the same netlist without them and to put each copy's cells at the sites nearest to where that placement had them, split by copy into three neighbouring bands, so that the solver starts from its own layout.
 
 ## Not run or not checked
 
