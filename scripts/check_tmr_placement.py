@@ -34,7 +34,7 @@ def load_cells(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that the three copies of every protected register "
-                                                 "sit in their own sub-boxes of the floorplan.")
+                                                 "sit in their own bands of the floorplan.")
     parser.add_argument("placed", help="placed or routed JSON written by nextpnr --write")
     args = parser.parse_args()
 
@@ -76,9 +76,9 @@ def main():
                     stray += 1
                     if stray <= 3:
                         problems.append(f"{group}: copy {part} flip-flop {name} at ({x},{y}) is outside "
-                                        f"sub-box {boxes[part]} of {unit}")
+                                        f"band {boxes[part]} of {unit}")
         if stray > 3:
-            problems.append(f"{group}: {stray - 3} more flip-flops outside their sub-boxes")
+            problems.append(f"{group}: {stray - 3} more flip-flops outside their bands")
         rows.append((unit, group, [len(copy) for copy in copies], stray))
 
     per_unit = collections.defaultdict(lambda: [0, 0, 0])
@@ -98,7 +98,7 @@ def main():
         if len(problems) > 30:
             print(f"FAIL {len(problems) - 30} more problems")
         return 1
-    print("PASS every copy of every protected register sits in its own sub-box")
+    print("PASS every copy of every protected register sits in its own band")
     return 0
 
 

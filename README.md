@@ -56,7 +56,7 @@ Met:
 - CI plants the faults of `tests/cases/mutants/table.tsv` in copies of the design and constraints; all nine active rows are caught (`doc/mutants.rst`).
 - The three copies of all 734 triplicated registers survive synthesis of the whole design (`runs/full/2026-12-21-c`).
 - Every domain reset reaches its units through registered, triplicated taps, the SRAM controller's ready is registered, and the stitcher takes the order queue through a stage of its own, which removes the worst paths of `core_clk`, `sram_clk` and `tx_div_clk` in the last routed run (review findings V-5, V-7 and V-8). Their effect on the routed design is not measured yet.
-- With the copy bands, the placement of the whole design legalises on all four seeds (`runs/full/2026-12-21-c`). The pre-place script bound all 17,454 protected flip-flops to their own copy's bands and reported none in another copy's band; the placement check itself was not run, because no seed wrote a placed netlist. Without them, the design routes on all four seeds (`runs/full/2026-12-21-b`), and on seed 1 every synchronizer first stage is reached within its bound and the routed configuration packs into a bitstream.
+- With the copy bands, the placement of the whole design legalises on every seed tried (`runs/full/2026-12-21-c`), and the TMR placement check passes on a placement of seed 2: all 17,454 protected flip-flops of 734 registers lie in their own copy's band. That placement has not been routed. Without them, the design routes on all four seeds (`runs/full/2026-12-21-b`), and on seed 1 every synchronizer first stage is reached within its bound and the routed configuration packs into a bitstream.
 - Out of context at a third over their clocks: engine 130.1 to 135.5 MHz and 202.3 to 216.2 MHz against 120 and 200 (`runs/ooc/engine/record.rst`), stitcher 135.1 to 136.7 MHz against 120 (`runs/ooc/stitcher/record.rst`), reorder buffer 125.1 MHz against 120 (`runs/ooc/reorder/record.rst`), SRAM controller with its skid 204.3 to 220.5 MHz against 200 (`runs/ooc/sram/record.rst`), register bus 127.2 MHz against 120 (`runs/ooc/regbus/record.rst`), splitter `core_clk` 131.9 to 135.6 MHz against 120 (`runs/ooc/splitter/record.rst`), link receivers' `ingest_clk` 112.8 to 119.9 MHz against 107 (`runs/ooc/link/record.rst`).
 
 Not met: every clock of the whole design at once; a routed placement with the copies in their bands; the splitter's `sram_clk` out of context; the LUT estimates of five units; the link receivers' block RAM estimate. The known issues below give each with its cause.

@@ -1,6 +1,6 @@
 # Floorplanned run of pcu_top: bands legalise, routing does not converge
 
-This run took the RTL of commit `876c744` (the reset taps, the SRAM controller's skid, the stitcher's order stage and the transmitter's per-copy status counters) through synthesis, and four seeds of place and route with the copy bands of the flow of commit `2eb6c7e` (`make synth`, then `make -j 4 seeds FROZEN_NETLIST=1`). For the first time every placement with the floorplan legalised. None of them routed: the placement with the bands has about 1.8 times the wire length of one without, and both of nextpnr's routers stalled with tens of thousands of overused wires. No seed produced a routed netlist, timing figures, a bitstream or a TMR placement result, and the frame writer's intakes (commit `fdaadb7`) are not in this netlist. Lining the copies up in their bands did not shorten the wire length much.
+This run took the RTL of commit `876c744` (the reset taps, the SRAM controller's skid, the stitcher's order stage and the transmitter's per-copy status counters) through synthesis, and four seeds of place and route with the copy bands of the flow of commit `2eb6c7e` (`make synth`, then `make -j 4 seeds FROZEN_NETLIST=1`). For the first time every placement with the floorplan legalised. None of them routed: the placement with the bands has about 1.8 times the wire length of one without, and both of nextpnr's routers stalled with tens of thousands of overused wires. No seed produced a routed netlist, timing figures or a bitstream, and the frame writer's intakes (commit `fdaadb7`) are not in this netlist. Lining the copies up in their bands did not shorten the wire length much.
 
 ## Synthesis
 
@@ -70,12 +70,25 @@ The placement without the floorplan was routed completely (`--router router1`, s
 
 Without the floorplan the placer leaves reset tap copies far from their loads: the worst `core_clk` path runs from a copy of `splitter.scheduler_reset` at (20,25) to the scheduler at (107,54), 11.4 ns of routing, and the worst `fe_clk[2]` path from a copy of link 2's capture tap at (34,14) to the pads at (3,87). The worst `ingest_clk` path runs from the acquisition state at (14,84) to (89,6), and the worst `sram_clk` path starts in the event queue's read pointer. The bands are meant to hold each tap with its unit, so this run shows what the RTL changes gave, not what the floorplan will.
 
+## TMR placement check
+
+A placement of seed 2 with the lined-up bands (flow of commit `c580b77`, no routing) was written out and checked with `scripts/check_tmr_placement.py`:
+
+```
+734 protected registers in placed.json
+PASS every copy of every protected register sits in its own band
+```
+
+All 17,454 protected flip-flops lie in their own copy's band, none misplaced, in every unit. The picture `placement.png` is of this placement; the black outlines are the unit boxes of the floorplan note, which no longer decide where a unit goes. Its wire length after refinement was 813,729 and its estimates 47.8 MHz for `ingest_clk`, 46.9 for `core_clk`, 43.2 for `sram_clk` and 116.2 for `tx_div_clk`.
+
+The lined-up placement of seed 1 was routed with the default router: after 42 minutes and 189,000 iterations, 212,768 arcs were still unrouted, and it was stopped.
+
 ## Cause and next step
 
 The bands fix about a quarter of the design's cells before the solver starts, at positions taken from another netlist's placement and moved apart wherever bands met. Every voter and shared next-state cone of a unit is then pulled towards its bands, and the analytic solution before legalisation is already about 1.5 times as long as one without bands. The next step is to derive the bands from a placement of the same netlist without them and to put each copy's cells at the sites nearest to where that placement had them, split by copy into three neighbouring bands, so that the solver starts from its own layout.
 
 ## Not run or not checked
 
-- Timing, the clock-crossing check, the TMR placement check and the bitstream, because no seed routed.
+- Timing, the clock-crossing check and the bitstream of a floorplanned placement, because none routed. The TMR placement check ran on one placement only.
 - The netlist with the frame writer's intakes.
 - Hold timing, which nextpnr does not report here.
