@@ -44,7 +44,7 @@ Other commands:
 
 ## Status
 
-The figures below come from the runs recorded under `runs/`, each named with its record. The routed whole-design figures are those of `runs/full/2026-12-21-b`: the RTL of commit `3e4dd95`, placed without the floorplan. The floorplanned run `runs/full/2026-12-21-c` took the RTL of commit `876c744` (reset taps, SRAM skid, stitcher order stage) through synthesis and placement with the copy bands on four seeds, but did not route. The frame writer's intakes (commit `fdaadb7`) and the alignment of the copies in their bands (commit `c580b77`) have not been through a whole-design run. `python3 scripts/ci.py`, the test command that `.ci/run` calls, passed all 14 stages on a clean export of commit `6da1deb` with an empty home folder in 19 minutes, while two place-and-route runs used other cores. The commits after it change only documents and run records.
+The figures below come from the runs recorded under `runs/`, each named with its record. The routed whole-design figures are those of `runs/full/2026-12-21-b`: the RTL of commit `3e4dd95`, placed without the floorplan. The floorplanned run `runs/full/2026-12-21-c` took the RTL of commit `876c744` (reset taps, SRAM skid, stitcher order stage) through synthesis and placement with the copy bands on four seeds, but did not route. The frame writer's intakes (commit `fdaadb7`) and the alignment of the copies in their bands (commit `c580b77`) have not been through a whole-design run. `python3 scripts/ci.py`, the test command that `.ci/run` calls, passed all 14 stages on a clean export of commit `6da1deb` with an empty home folder in 19 minutes, while two place-and-route runs used other cores. The commits after it change only documents, run records and the wording of the TMR placement check's messages.
 
 Met:
 
