@@ -98,7 +98,7 @@ B2 holds because the capture register loads two destination edges after the firs
 
 B5 holds because a chain end falls no earlier than the third edge after the synchronizer sees the request released, and a tap shifts it in on the fourth. A tap whose request is released before that edge releases with every other tap of its domain. A later release makes it leave reset a cycle late, or go metastable with a zero at its input.
 
-The place-and-route flow must fail when any of the five is exceeded. The crossing report of the full flow checks B1 against the destination period only, and it does not check B2, B3, B4 or B5.
+The place-and-route flow must fail when any of the five is exceeded. The crossing report of the full flow checks B1 against the shorter of the source and destination periods, less the first stage's setup time. It does not check B2, B3, B4 or B5.
 
 Crossing list
 ~~~~~~~~~~~~~
@@ -350,13 +350,13 @@ The power-up resets clear what must survive every other reset: the held link cal
    * - Domain
      - A reset of this domain alone
    * - ``ingest_clk``
-     - The sample clock stops at once and every link drops lock. The link buffers and the event queue flush jointly with the frame writer, and the frame in progress loses its close event. The writer cuts that frame at the next open event, at the shortest link's count and with the ``reset`` flag, and it holds its slot until then. The held boundary and spacing choice are kept, and acquisition restarts with a new lock.
+     - The sample clock stops at once and every link drops lock. The link buffers and the event queue flush jointly with the frame writer, and the frame in progress loses its close event. The writer cuts that frame at the next open event, at the shortest link's count and with the ``reset`` flag, and it holds its slot until then. The held boundary and spacing choice are kept. Acquisition stops, and the next start command restarts it with a new lock.
    * - ``link_clk[l]``
      - Link ``l`` drops lock and relocks after the reset. Inside an open frame it gets filler words until the next frame start.
    * - ``sram_clk``
      - The frame writer, the chunk reader and the SRAM side of every queue are cleared, and the link buffers and the event queue flush jointly. The open frame is cut with the ``reset`` flag. The splitter, once it sees ``sram_up`` low, drops every listed frame and counts each one, and a listed frame with chunks already handed over is sent with those chunks, a missing record for each of the others and the ``reset`` trailer. The SRAM fill runs before scrub restarts or a frame is accepted.
    * - ``core_clk``
-     - The splitter, engines, reorder buffer, stitcher and register bus restart. The slot table and the frame records are lost. The writer discards the frame in its hands and counts it, and the frames listed in the splitter are lost without a count. The register file returns to its reset values, so acquisition stops and training resumes. The transmitter FIFO flushes jointly.
+     - The splitter, engines, reorder buffer, stitcher and register bus restart. The slot table and the frame records are lost. The writer discards the frame in its hands and counts it. The frames listed in the splitter are lost and are counted on counter ``0x05E`` once the splitter is up again. The register file returns to its reset values, so acquisition stops and training resumes. The transmitter FIFO flushes jointly.
    * - ``tx_clk``
      - The transmitter FIFO flushes jointly with the stitcher's side, the stitcher drops the frame it is sending with a count, and the transmitter restarts with training packets as the host interface document describes under Reset values.
 

@@ -10,6 +10,8 @@ Each front-end link has four data lanes, one framing lane and a forwarded 160 MH
 
 The framing lane sends one 16-bit pattern per period, aligned so that its first bit coincides with the most significant bit of the data lanes' samples.
 
+The first bit of every period is sent in the bit time centred on a rising edge of the forwarded clock.
+
 .. list-table::
    :header-rows: 1
 
@@ -239,7 +241,7 @@ Frame header, 128 bits:
      - number of chunk records, ``n * ceil(L / 512)``
    * - ``[28:27]``
      - ``class``
-     - 0 for science frames; 1 is kept for housekeeping frames; 2 and 3 are never sent
+     - 0 for science frames; 1 is kept for housekeeping frames; 2 and 3 are reserved and sent as written
    * - ``[26:0]``
      - reserved
      - zero
@@ -260,7 +262,7 @@ Trailer, 64 bits:
      - some chunk carries the ``gap`` flag
    * - ``[61]``
      - ``stopped``
-     - the frame closed early because acquisition stopped
+     - the frame closed early because acquisition stopped. A frame that reaches its length in the period in which a stop takes effect is whole and has no ``stopped`` flag.
    * - ``[60]``
      - ``reset``
      - a domain reset cut the frame short; missing chunks are sent as empty records

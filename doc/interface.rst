@@ -56,6 +56,7 @@ Outcome
 - The read fetch starts after the 16th edge and its data is taken at the 24th. Eight SCK periods cover the longest fetch, a status word of another clock domain.
 - A write takes effect when the target sees the 64th edge, and only if both checks pass. Until then nothing is changed. A clear of counters or of the log acts one ``core_clk`` cycle later.
 - A transaction that ends before its 64th edge changes nothing.
+- A CS pulse with no rising SCK edge is not a transaction and leaves status bit 1 as it was.
 
 .. list-table:: Status byte
    :header-rows: 1
@@ -78,7 +79,7 @@ Outcome
 Register map
 ------------
 
-Addresses not listed read as zero with status bit 2. Bits not listed read as zero and ignore writes. Registers marked TMR are held in three voted copies.
+Addresses not listed read as zero with status bit 2. Bits not listed read as zero and ignore writes. Write-only registers read as zero. Registers marked TMR are held in three voted copies.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,7 @@ Addresses not listed read as zero with status bit 2. Bits not listed read as zer
      - yes
    * -
      -
-     - frame class
+     - frame class; 2 and 3 are reserved and must not be written
      - 9:8
      - 0
      - RW
@@ -252,6 +253,8 @@ Addresses not listed read as zero with status bit 2. Bits not listed read as zer
      - RO
      - SECDED RAM
 
+A start acts only while the acquisition enable is set. A stop, or clearing the enable, ends acquisition, and a start and a stop in one write act as a stop.
+
 The clamp is to ``512 * floor(1024 / n)`` periods for the ``n`` links of the mask and to at least 512, as fixed in the data formats document, section Frame in an SRAM slot. A mask of no links is clamped as one link, which is the value ``FRAME_LENGTH_EFFECTIVE`` reads. No frame opens while the mask is empty.
 
 .. list-table:: Clamped maximum
@@ -315,7 +318,7 @@ Interrupt
      - log full
      - a double error finds the log full
 
-The three link flags are sticky in the link group until ``ACQ_COMMAND`` bit 2 clears them, and the interrupt takes their rising edges, so clearing the source bit does not wait for the flag to fall. A saturated counter sets bit 5 again until the counter is cleared.
+The three link flags are sticky in the link group until ``ACQ_COMMAND`` bit 2 clears them, and the interrupt takes their rising edges, so clearing the source bit does not wait for the flag to fall. A link flag still set when a reset of ``core_clk`` ends sets its source again. The deskew faults (link status ``0x021``) are not cleared by ``ACQ_COMMAND`` bit 2. They clear at the next training in which every lane of the link lies within one bit. A saturated counter sets bit 5 again until the counter is cleared.
 
 Counters
 --------
@@ -447,7 +450,7 @@ The status words are assembled at the top level (``pcu_top``) from the units' st
      - Content
    * - ``0x010``, ``0x011``, ``0x012``
      - 23:0
-     - transmitter data, idle and training packets sent, wrapping
+     - transmitter data, idle and training packets sent, wrapping. They count on through a reset of ``tx_clk`` and may count a packet that the reset cut.
    * - ``0x013``
      - 31:16, 15:0
      - transmitter FIFO double and single errors, wrapping

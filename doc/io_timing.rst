@@ -75,6 +75,11 @@ Skew between lanes is handled in two parts:
 
 A lane that sits between those bands, for example 1.5 ns from the clock, is sampled near its transition and cannot be corrected, because the DELAYG is in a fixed mode and not a per-lane trimmed delay. The front-end and the board must keep every lane inside the bands.
 
+The four links need not arrive together. A link's arrival is the time at which the first bit of a period reaches its pins, and the receiver measures it in steps of two bits (6.25 ns).
+
+- At calibration, links that arrive within 12.5 ns of each other are always accepted. Their measured phases then differ by at most two steps, so each lies within two steps of their mean. A link more than two steps from the mean is rejected with the spread flag, as the front-end link receiver note describes under Common spacing choice and the sample boundary.
+- During an acquisition, each link may drift by less than 18.75 ns either way from its arrival at lock, whether the links drift together or against each other. This is the ring's margin of three entries. A larger drift is not allowed, because the reader would then meet entries that are being written.
+
 SRAM interface
 --------------
 

@@ -169,11 +169,11 @@ Where the data formats specification leaves a choice, the model takes the one be
 * A frame whose trailer ends exactly on a packet boundary gets no padding, never a whole packet of zeros.
 * The first packet sequence number is an argument of the packetizer (0 by default). Training and idle packets are counted. The depacketizer takes the first packet's number and checks every later one modulo 4,096.
 * ``fifo_ecc`` may be set on a packet of any type. ``frame_start`` on an idle or training packet is an error.
-* Frame classes 2 and 3 are never sent. The decoder accepts and reports them as they are.
+* Frame classes 2 and 3 are reserved. The decoder accepts and reports them as they are.
 * The decoder is strict. It rejects a quotient above 31, a coded payload longer than ``64 * m``, bits left after the last block, a raw payload that is not ``64 * m`` bits, set reserved or padding bits, and chunk headers whose link or period count differ from the frame header. A block coded with an option other than the cheapest still decodes, so bit-exactness is checked by comparing with ``build_frame``.
 * ``combine`` accepts segment lengths of 0 to 65,535 bits, which the sixteen stored powers cover. The longest segment is a 32,768-bit payload.
 * ``clamp_periods`` takes the number of links of a frame and clamps a requested length as the register file does, a length below 512 to 512. No frame opens with an empty mask, so zero links are rejected. What the register file shows for an empty mask is given in the host interface document, section Register map.
-* The lane bits of a front-end link are given in transmission order. Which clock edge carries the first bit of a pair, and what a lane shows before its first period, are not specified, and ``skew`` fills a delayed lane with zeros.
+* The lane bits of a front-end link are given in transmission order. What a lane shows before its first period is not specified, and ``skew`` fills a delayed lane with zeros.
 
 Every frame is padded to whole packets, so short frames sent back to back cost more link time than their data. With four links and incompressible data, every frame length from 1 to 239 periods needs more than the link's 5.56 Gb/s of packet payload (55 periods with three links and 18 with one or two). The formats therefore set a minimum frame length of 512 periods. Only a frame closed early by an acquisition stop can be shorter.
 

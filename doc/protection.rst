@@ -97,7 +97,7 @@ TMR
    * - ``tmr_reg_tap #(W, RESET_VALUE, VOTE)``
      - as ``tmr_reg`` plus ``stored[2:0][W-1:0]`` out
    * - ``tmr_counter #(W)``
-     - ``clk``, ``rst``, ``clear``, ``enable`` in, ``count[W-1:0]``, ``mismatch`` out
+     - ``clk``, ``rst``, ``clear``, ``enable`` in, ``count[W-1:0]``, ``mismatch`` out. The count wraps to zero after its top value, and ``clear`` wins over ``enable``.
    * - ``sync_bit #(W, STAGES, RESET_VALUE)``
      - ``clk``, ``rst``, ``d`` (asynchronous), ``q``. Tie ``rst`` low where a local reset must not show a false value.
    * - ``reset_sync #(STAGES)``
@@ -305,7 +305,7 @@ A reset of either side flushes the queue, and neither side accepts a transfer un
 
 The pointers and their synchronizers are not reset by either domain's reset, because an asynchronous jump of a Gray pointer to zero would be sampled by the other side in mid-change. They start at zero at configuration and only ever step by one, so every value crossing the boundary is a valid Gray code, even while a domain is in reset. This replaces "both pointers clear" in the first description: after a flush both pointers are equal, not zero. The writer's state is reset asynchronously, so ``in_ready`` falls at once with ``wrst``, and the reader's likewise drops ``out_valid`` at once with ``rrst``. The other side learns of the reset through a synchronizer. Until then, for about three of its own cycles, the writer may still accept words, and every one of them is discarded by the flush. A writer reset may likewise let the reader deliver words for about three read cycles before it freezes, and those words were all written before the reset.
 
-``tmr_fifo`` is single-clock. Its pointers reset with ``rst`` and both ports are closed while ``rst`` is high.
+``tmr_fifo`` is single-clock. It holds exactly ``DEPTH`` words, and a write offered while it is full is refused, also in a cycle that reads. Its pointers reset with ``rst`` and both ports are closed while ``rst`` is high.
 
 ECC RAM wrappers
 ----------------

@@ -176,7 +176,8 @@ period, so every pulse is whole.
   locked and shows data words, or 1,000 periods (50 µs) after the start if at least one
   link does, and then after a further 32 periods.
 - ``acq_stop``, or ``acq_enable`` low, closes the open frame at the end of the current
-  period with its ``stopped`` flag. The sample clock runs on for 32 periods and then
+  period with its ``stopped`` flag. A frame that reaches its length in that period is
+  whole and has no ``stopped`` flag. The sample clock runs on for 32 periods and then
   stops.
 - After a restart the first frame again waits for lock, data mode and the 32 periods, so
   it never holds a training period.

@@ -76,3 +76,4 @@ Every missed target, failing test and part not yet built is listed here with its
 9. **Four-state run.** `make -C tb/top four_state` (Icarus 13) does not compile: assignment patterns with `default:` in the splitter package, a struct assigned both continuously and in an `always_ff` in the engine, and variable-index part selects in the link receivers and the frame writer. The two-state stand-in `make -C tb/top xcheck` (three power-up states compared edge by edge) passes.
 10. **Checks that passed planted faults they should catch** (found by probing the planted-fault runner, not yet table rows): the floorplan table check passes a box or band moved or shrunk into free space, and `pinplan.py check --lpf` does not check `FREQUENCY` lines. Planted-fault rows m7 and m9 move unit boxes, which no longer decide where anything is placed.
 11. **Smaller open points.** `ecc_scrub` reports a single error in its decide cycle while the protocols note counts it at the write-back; the reorder bank's walker (seven words in flight) is not model-checked; the frame writer drops a gap or close event without an open one silently, where the protocols note calls an unexpected message a design error; the top level ORs two link flags just before a synchronizer, which can glitch; the transmitter's two-bit flush state crosses as a bundle whose two bits can change together; the top-level front-end model repeats much of the link testbench's front-end model; no CI testbench upsets the SRAM controller's registers, its new skid included (a run outside CI raised one mismatch for each of 2,673 single-copy upsets with the traffic correct); a close event now takes up to seven cycles to stop the frame writer's intakes, which is safe after a stop's 32 idle periods but not simulated for a frame cut on a full buffer followed at once by the next; the generic `tmr_state_reg` with its pipelined monitor sits in the splitter's folder, not in the protection primitives.
+12. **The requirements' later change is not built.** The stitcher emits no per-frame index record (the data formats only keep trailer bits 57:32 for it), and the splitter has no housekeeping priority class: every frame goes through one ring of records, as the frame writer, chunk reader and splitter note says in its section on the later change.
