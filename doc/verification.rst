@@ -18,7 +18,7 @@ Top-level testbench
 
 - every frame decodes and its CRC matches,
 - every chunk equals the scene from the frame's first sample, found by searching the scene, and a chunk flagged ``gap`` holds scene data up to its first filler period and zeros after it,
-- frames arrive in order without repeats, consecutive frames of one acquisition abut in the scene, and every frame number that never arrived is covered by a drop counter or a cut frame. A frame cut by an ingest reset ends its acquisition, because the reset stops the sample clock at once, so it is excused from abutting the next frame when it carries the ``reset`` flag and an ingest reset was recorded between the two open events,
+- frames arrive in order without repeats, consecutive frames of one acquisition abut in the scene, and every frame number that never arrived is covered by a drop counter or a cut frame. A frame cut by an ingest reset ends its acquisition, because the reset stops the sample clock at once, so it is excused from abutting the next frame when it carries the ``reset`` flag, or has its full length, and an ingest reset was recorded between the two open events,
 - a frame closed by a stop closes within two sample periods of the stop command, and its last sample lies at the same distance from the close for every stopped frame of the run,
 - no frame has more periods than the clamped length, and the raw flags of the chunks are the ones the run asks for,
 - the latency from each frame's open event to its first sample is the same for every frame, across stops, relocks and resets,
@@ -27,7 +27,8 @@ Top-level testbench
 - the frames counted as sent are exactly the frames that arrived, whole or cut (a cut frame is known by its header), the transmitter drops are no more than the lost frames whose start the stitcher took, and the lost frames whose start it never took are covered by the splitter's drop counters,
 - each soft reset the run asks for really reset its domain, and no other domain was reset,
 - the mass memory saw no header error and never more than two data packets after dropping ready, the SRAM models saw no protocol error, no link buffer came within one word of full, and no front-end ran past the end of its scene,
-- the high-water mark of each link buffer read from its link status word equals the highest level the testbench saw,
+- the high-water mark of each link buffer read from its link status word equals the highest level the testbench saw since the last reset of ``ingest_clk``, which also resets the mark,
+- every link's period ``t`` of a frame comes from one sample index, found for each link alone, so a link a period behind the others is named,
 - no SRAM write outside the fill reaches a slot offset past the last word of a frame of the clamped length, and where no frame was lost the number of writes equals the words of the frames received,
 - ``sram_clk_out`` lags ``sram_clk`` by 3,750 ps (202.5°) at every edge after the power-up reset.
 
@@ -35,7 +36,7 @@ A saturated scene can hold a short frame at many places (frame 6 of ``resets_a``
 
 The ``hold`` command holds SRAM channels busy as another master on the channel would. It forces ``req_valid`` and ``req_ready`` of the channel low inside ``pcu_top``, so the controller sees no request and the splitter no ready. The forces fall on a falling edge of ``sram_clk``, and ``req_ready`` is released one cycle before ``req_valid``. A released register keeps its forced value until its next clock edge, and with both released together the controller took one write that the splitter sent again, which the write count caught.
 
-The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` to 2,048 words a channel, as the top-level note describes. The full fill of 1M words a channel takes 7.03 ms of simulated time, and it cost 965 s of one core (7.4 µs simulated per second), which is why the CI runs shorten it. The CI runs simulate 4.5 to 8 µs a second, depending on the load of the machine.
+The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` to 2,048 words a channel, as the top-level note describes. At 13.65 µs this fill is shorter than a frame of 512 periods, so no two frames can open inside it. The runs that need several frame opens while the SRAM domain is down (``refused_fill``, ``refused_sram_reset`` and ``fill_end_open``) use a second CI build with a fill of 65,536 words a channel (437 µs), selected in the Makefile by ``top_driver.py list --long-fill``. The full fill of 1M words a channel takes 7.03 ms of simulated time, and it cost 965 s of one core (7.4 µs simulated per second), which is why the CI runs shorten it. The CI runs simulate 4.5 to 8 µs a second, depending on the load of the machine.
 
 .. list-table:: CI runs (``make -C tb/top test``), frames of 512 periods on all four links unless stated
    :header-rows: 1
@@ -80,6 +81,32 @@ The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` 
      - terrain scene, four links back to back, both SRAM channels held busy for 10 µs from the open event of frame 2, stop after frame 5 opens
      - 6 exact frames, high-water marks of 190 to 232 words read over SPI, writes equal to the frames' words
      - DR-1
+   * - ``refused_fill``
+     - long fill build, link 0 alone, frames of 1,024 periods, configured and started 3 µs after the power-up reset, so about eight frames open before the fill ends, stop after four more open
+     - every frame opened after the fill arrives exact, ``0x05C`` plus ``0x05D`` equals the frame numbers that never arrived plus the frames cut, ``IRQ_STATUS`` bit 5 clear
+     - frame slot protocol, Reset of the SRAM domain and Counters
+   * - ``refused_sram_reset``
+     - long fill build, link 0 alone, soft reset of the SRAM domain after frame 2 with the acquisition left running through the refill, stop after five more frames open
+     - as ``refused_fill``, except the last two frames opened before the reset
+     - frame slot protocol, Reset of the SRAM domain and Counters
+   * - ``fill_end_open``
+     - long fill build, four links, started so that two frames open in the fill's last 31 µs, the second about 5 µs before its last word
+     - as ``refused_fill``
+     - frame slot protocol, Reset of the SRAM domain
+   * - ``core_reset_open``
+     - six soft resets of the core domain whose write takes effect 0 to 500 ns after a frame open, each followed by a new configuration and start
+     - the first frame of every acquisition exact, lost frames counted
+     - clock and reset plan, ``core_clk``
+   * - ``ingest_restart``
+     - 18 soft resets of the ingest domain, 3 to 509 periods into the frame after the first whole one, held 0 to 2.9 µs, each followed by a start
+     - the first frame of every acquisition exact, with all links from one sample index
+     - clock and reset plan, ``ingest_clk``
+   * - ``ingest_reset_tail``
+     - links 0 and 1, frames of 532 periods, 17 soft resets of the ingest domain taking effect 4 ns before to 12 ns after the open of the frame that follows a whole one, held 0.3 to 1.8 µs, each followed by a start
+     - every frame holds its own samples, the frame before each reset whole or cut with the ``reset`` flag
+     - clock and reset plan, ``ingest_clk``
+
+The last three runs place a host write with the ``align`` command, which starts it so that its 64th SCK edge falls a given time before a sample clock edge counted from the last frame open, and ``fill_end_open`` with ``align_fill``, which does the same against the last word of the fill that follows the last SRAM reset. The testbench records each fill end, so the checker knows which frame opens found the SRAM domain down.
 
 The hold in ``dr1_hold`` lets 200 words of every link arrive while the writer cannot write. The writer drains faster than the links fill once the channel is free, so the high-water mark is 200 words plus the few that wait in normal operation. The range 190 to 232 shows that the hold took effect and allows 32 words of pipeline.
 

@@ -63,7 +63,7 @@ full: lint
 summary:
 	@for run in $(RUNS); do \
 	  grep -h "frames decoded" $(BUILD)/$$run/check.log 2>/dev/null || echo "$$run: no check result"; \
-	  grep -h "^PASS\|^FAIL" $(BUILD)/$$run/check.log 2>/dev/null | tail -1; \
+	  grep -h "^PASS\|^FAIL" $(BUILD)/$$run/check.log 2>/dev/null | tail -1 || true; \
 	done
 
 # LINT
@@ -104,6 +104,22 @@ $(addprefix full-,$(FULL_TESTS)): full-%: $(FULL_SIM)
 	grep -q "^DONE $*" $(BUILD)/$@/sim.log || { grep ERROR $(BUILD)/$@/sim.log | head -20; tail -5 $(BUILD)/$@/sim.log; exit 1; }
 	$(PYTHON) top_driver.py check $* $(BUILD)/$@ --full > $(BUILD)/$@/check.log 2>&1 || { cat $(BUILD)/$@/check.log; exit 1; }
 	@grep -E "^(PASS|NOTE)" $(BUILD)/$@/check.log
+
+# LONG FILL
+# Runs that need several frame opens inside one fill use a simulator built with a fill of
+# LONG_FILL words a channel (437 us). They are in the CI set and take this simulator
+# through a target-specific CI_SIM.
+LONG_FILL  := 65536
+FILL_TESTS := $(shell $(PYTHON) top_driver.py list --long-fill)
+FILL_SIM   := $(BUILD)/fill/Vtb_top
+
+$(FILL_SIM): $(RTL) $(MODELS) $(TB)
+	mkdir -p $(BUILD)/fill
+	verilator $(VFLAGS) -GFILL_WORDS=$(LONG_FILL) --Mdir $(BUILD)/fill $(RTL) $(MODELS) $(TB) \
+	  > $(BUILD)/fill.build.log 2>&1 || { tail -30 $(BUILD)/fill.build.log; exit 1; }
+
+$(addprefix ci-,$(FILL_TESTS)): CI_SIM := $(FILL_SIM)
+$(addprefix ci-,$(FILL_TESTS)): $(FILL_SIM)
 
 # FOUR-STATE RUN
 # Icarus from power-up with the front-ends silent: no control output may be unknown

@@ -480,6 +480,103 @@ module tb_top;
   endtask
 
   // ==========================================================================
+  // ALIGNED WRITES
+  // ==========================================================================
+  // A host write can be started so that its 64th SCK edge, where it takes effect,
+  // falls a given time before a sample clock edge counted from the last frame open.
+  // Frames of a running acquisition open every FRAME_LENGTH periods, so this places a
+  // reset or a command at a chosen point of the next frame.
+  longint open_edge = -1;
+
+`ifndef NETLIST
+  always @(posedge dut.ingest_clk)
+    if (dut.links.event_valid && dut.links.event_ready && dut.links.event_data[31:30] == 2'b01)
+      open_edge = fe0.edges;
+
+  // The end of every SRAM fill, with the sample index, so the checker knows which frame
+  // opens found the domain down.
+  logic fill_last = 1'b0;
+
+  always @(posedge dut.sram_clk) begin
+    if (fill_last && dut.fill_busy == 2'b00 && !dut.sram_rst) record($sformatf("fill_end %0d", fe0.edges));
+    fill_last <= dut.fill_busy != 2'b00;
+  end
+`endif
+
+  // The link buffer's high-water register is reset with ingest_clk, so the level seen
+  // by the testbench is followed from the last ingest reset as well.
+`ifndef NETLIST
+  always @(posedge dut.ingest_rst) lb_high = '{0, 0, 0, 0};
+`endif
+
+  task automatic sample_edges(input longint count);
+    while (fe0.edges < count) begin
+      @(posedge fe_sclk[0]);
+      #1;
+    end
+  endtask
+
+  task automatic align_write(input longint periods, input longint lead_ns);
+    longint target, first, effect_ps;
+    real    previous_ps, period_ps, start_ps;
+    if (open_edge < 0) begin
+      fail("align: no frame has opened yet");
+      return;
+    end
+    target    = open_edge + periods;
+    effect_ps = host.cs_setup + 63 * 2 * host.half_period;
+    first     = target - (lead_ns * 1000 + effect_ps) / 50000 - 3;
+    if (fe0.edges >= first - 1) begin
+      fail($sformatf("align: sample edge %0d is already past, %0d seen", first - 1, fe0.edges));
+      return;
+    end
+    sample_edges(first - 1);
+    previous_ps = $realtime;
+    sample_edges(first);
+    period_ps = $realtime - previous_ps;
+    start_ps  = $realtime + real'(target - first) * period_ps - real'(lead_ns * 1000 + effect_ps);
+    if (start_ps > $realtime) #(start_ps - $realtime);
+    record($sformatf("aligned %0d %0d %0d", target, lead_ns, fe0.edges));
+  endtask
+
+  // The same for a time before the last word of the SRAM fill that follows the last
+  // release of the SRAM domain reset. The fill writes one word a sram_clk cycle.
+  real fill_start_ps = -1.0;
+
+`ifndef NETLIST
+  always @(negedge dut.sram_rst) fill_start_ps = $realtime;
+`endif
+
+  task automatic align_fill(input longint lead_ns);
+    longint effect_ps;
+    real    previous_ps, period_ps, start_ps;
+    if (fill_start_ps < 0.0) begin
+      fail("align_fill: no SRAM reset has been released");
+      return;
+    end
+`ifndef NETLIST
+    @(posedge dut.sram_clk);
+    previous_ps = $realtime;
+    @(posedge dut.sram_clk);
+    period_ps = $realtime - previous_ps;
+`else
+    period_ps = 0.0;
+`endif
+    effect_ps = host.cs_setup + 63 * 2 * host.half_period;
+    start_ps  = fill_start_ps + real'(FILL_WORDS) * period_ps - real'(lead_ns * 1000 + effect_ps);
+    if (start_ps < $realtime) begin
+      fail($sformatf("align_fill: the write would have to start at %0.0f ps", start_ps));
+      return;
+    end
+    #(start_ps - $realtime);
+    record($sformatf("aligned_fill %0d %0d", lead_ns, fe0.edges));
+  endtask
+
+  task automatic wait_more_opens(input int count, input longint timeout_ns);
+    wait_opens(opens + count, timeout_ns);
+  endtask
+
+  // ==========================================================================
   // STIMULUS
   // ==========================================================================
   // The run follows a stimulus file written by the test driver, one command a line.
@@ -587,6 +684,18 @@ module tb_top;
           report({out_dir, "/report.txt"}, slots);
         end
         "end": break;
+        "align": begin
+          void'($fscanf(file, "%d %d", first, second));
+          align_write(longint'(first), longint'(second));
+        end
+        "align_fill": begin
+          void'($fscanf(file, "%d", first));
+          align_fill(longint'(first));
+        end
+        "open_next": begin
+          void'($fscanf(file, "%d %d", value, first));
+          wait_more_opens(value, longint'(first));
+        end
         default: begin
           void'($fgets(text, file));
           fail($sformatf("unknown stimulus command %s", command));

@@ -155,7 +155,88 @@ def test_table(full):
     tests["fill"] = dict(kind="terrain", length=512, script=[], trace_only=True, exact=0, allow=set(),
                          acquisitions=0, counters={})
 
+    # REFUSED FRAMES, DOMAIN RESETS AT FRAME STARTS AND INGEST RESTARTS
+    tests.update(boundary_tests())
+
     return defaults(tests)
+
+
+def boundary_tests():
+    tests = {}
+    counted = (0, 0xFFFFFFFE)
+
+    # Acquisition started from power-up while the SRAM domain is still down. The long
+    # fill build fills 65,536 words a channel (437 us), so about eight frames of 1,024
+    # periods open and are refused before the fill ends, and every later frame must
+    # arrive whole with its own samples.
+    tests["refused_fill"] = dict(
+        kind="terrain", length=1024, mask=0b0001, fill="long", configure=False,
+        setup=["wait 3000", f"write {FRAME_LENGTH:03x} 400", f"write {ACQ_CONTROL:03x} 11",
+               f"write {TX_CONTROL:03x} 0"] + start(),
+        script=["open_next 4 400000"] + stop(),
+        exact=3, allow={"drop"}, acquisitions=1, counters={DROP_SRAM: counted}, refused=True)
+
+    # SRAM reset with the acquisition left running through the refill, one link.
+    tests["refused_sram_reset"] = dict(
+        kind="terrain", length=512, mask=0b0001, fill="long",
+        script=start() + ["open_next 3 200000", "wait 10000"] + soft_reset(SOFT_SRAM)
+        + ["fill 2000000", "open_next 5 400000"] + stop(),
+        exact=5, allow={"drop", "cut", "reset", "missing"}, acquisitions=1, counters={DROP_SRAM: counted},
+        resets=["sram_rst"], refused=True)
+
+    # Four links started from power-up so that two frames of 512 periods open in the
+    # fill's last 31 us, the second about 5 us before the fill's last word. A frame opens
+    # about 14 us after the start write takes effect.
+    tests["fill_end_open"] = dict(
+        kind="terrain", length=512, fill="long", configure=False,
+        setup=["wait 3000"] + configure(512) + ["align_fill 44600"] + start(),
+        script=["open_next 4 200000"] + stop(),
+        exact=4, allow={"drop"}, acquisitions=1, counters={DROP_SRAM: counted}, refused=True)
+
+    # Core resets whose write takes effect from the open of a frame to 500 ns after it,
+    # each after the new acquisition's first frame and followed by a new configuration
+    # and start. The frames of the open and the one before are lost and counted, and
+    # every first frame holds its own samples.
+    script = []
+    leads = range(0, -501, -100)
+    for lead_ns in leads:
+        script += start() + ["open_next 2 200000", f"align 1024 {lead_ns}", f"write {SOFT_RESET:03x} {SOFT_CORE:x}",
+                             "wait 2000"] + configure(512)
+    script += start() + ["open_next 2 200000"] + stop()
+    tests["core_reset_open"] = dict(
+        kind="terrain", length=512, script=script, periods=1 << 16,
+        exact=len(leads) + 2, allow={"drop", "missing"}, acquisitions=1,
+        counters={DROP_CORE: counted, DROP_SRAM: counted, DROP_TX: counted}, resets=["core_rst"])
+
+    # Ingest resets swept over a frame in steps of 31 periods and 7 ns, held 0 to 2.9 us
+    # and followed by a start. The first frame after every restart must take every
+    # link's period t from one sample index.
+    script = []
+    restarts = 18
+    for index in range(restarts):
+        offset = 512 + 3 + (31 * index) % 509
+        script += start() + ["open_next 1 200000", f"align {offset} {(7 * index) % 50}"]
+        script += soft_reset(SOFT_INGEST, (index * 170) % 3000)
+    script += start() + ["open_next 2 200000"] + stop()
+    tests["ingest_restart"] = dict(
+        kind="terrain", length=512, script=script, periods=1 << 16,
+        exact=restarts, allow={"cut", "reset", "missing", "drop"}, acquisitions=1,
+        counters={DROP_SRAM: counted}, resets=["ingest_rst"])
+
+    # Two links: ingest resets taking effect from 4 ns before to 12 ns after the open of
+    # the frame that follows a whole one, in steps of 1 ns, held 0.3 to 1.8 us, then a
+    # start. The frame before must keep its own last samples or be cut with the reset
+    # flag. The outcome changes within these 16 ns, so the steps are fine.
+    script = []
+    for index, lead_ns in enumerate(range(4, -13, -1)):
+        script += start() + ["open_next 1 200000", f"align 532 {lead_ns}"]
+        script += soft_reset(SOFT_INGEST, 300 + (index * 290) % 1500)
+    script += start() + ["open_next 2 200000"] + stop()
+    tests["ingest_reset_tail"] = dict(
+        kind="terrain", length=532, mask=0b0011, script=script, periods=1 << 16,
+        exact=8, allow={"cut", "reset", "missing", "drop"}, acquisitions=1,
+        counters={DROP_SRAM: counted}, resets=["ingest_rst"])
+    return tests
 
 
 def defaults(tests):
@@ -198,7 +279,7 @@ def scene_periods(test, full):
     # Every period the front-ends send draws one sample index, training included.
     if full:
         return 1 << 19
-    return 1 << 15
+    return test.get("periods", 1 << 15)
 
 
 def prepare(test, out, full, fill_timeout_ns):
@@ -214,7 +295,8 @@ def prepare(test, out, full, fill_timeout_ns):
     lines += link_lines(test.get("drift"))
     lines += test["setup"]
     lines += [f"fill {fill_timeout_ns}"]
-    lines += configure(test["length"], test["mask"])
+    if test.get("configure", True):
+        lines += configure(test["length"], test["mask"])
     lines += test["script"]
     drain_ns = 60_000_000 if full else 1_000_000
     if not test.get("trace_only"):
@@ -523,9 +605,10 @@ def check(test, out, full):
             # with its reset flag, and acquisition goes on only after a new start (clock
             # and reset plan, section Resets), so the next frame need not abut it. This
             # holds only for a frame with the flag and an ingest reset recorded between
-            # its open event and the next frame's.
+            # its open event and the next frame's. A frame that reached its full length just
+            # before the reset ended its acquisition whole, and needs no flag.
             first, second = open_index.get(sequence), open_index.get(sequence + 1)
-            if reset and first is not None and second is not None \
+            if (reset or periods == length) and first is not None and second is not None \
                     and any(first < count <= second for count in events["ingest_resets"]):
                 continue
             if not stopped and offsets[sequence + 1][0] != offset + periods:
@@ -679,6 +762,7 @@ def check(test, out, full):
             notes.append(f"input 5.12 Gb/s, frames back to back every {test['length']} periods")
         fifo_high = report["core_status"].get(4, 0) >> 11 & 0x7FF
         notes.append(f"link buffer high water {high} of 512 words, transmitter FIFO high water {fifo_high} of 1024")
+    boundary_checks(test, out, scene, report, decoded, skipped, offsets, failures, notes)
     for note in notes:
         print("NOTE " + note)
     for failure in failures:
@@ -686,6 +770,148 @@ def check(test, out, full):
     print(summary)
     print(("PASS " if not failures else "FAIL ") + test["name"])
     return not failures
+
+
+# REFUSED FRAMES AND LINK ALIGNMENT
+def read_domain_events(path):
+    """Frame opens with their sample index and the SRAM resets and fill ends between
+    them, in the order recorded."""
+    sequence = []
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if parts and parts[0] == "open":
+                sequence.append(("open", int(parts[2])))
+            elif parts and parts[0] == "fill_end":
+                sequence.append(("fill_end", int(parts[1])))
+            elif parts[:2] == ["sram_rst", "1"]:
+                sequence.append(("sram_down", None))
+            elif parts[:2] == ["ingest_rst", "1"]:
+                sequence.append(("ingest_down", None))
+    return sequence
+
+
+def link_offsets(frame, scene):
+    """For each link of the frame, the sample indices at which all its whole chunks equal
+    the scene, found for that link alone."""
+    ranks = stream.links_of(frame.mask)
+    found = {}
+    for link in ranks:
+        chunks = []
+        for index, record in enumerate(frame.records):
+            if ranks[index % len(ranks)] != link or record["missing"] or record["gap"]:
+                continue
+            first = (index // len(ranks)) * stream.CHUNK_PERIODS
+            chunks.append((first, frame.links[link][first:first + record["periods"]]))
+        if not chunks:
+            continue
+        first, rows = chunks[0]
+        places = []
+        for candidate in scene.find(link, rows[0]):
+            offset = candidate - first
+            if offset >= 0 and all(np.array_equal(scene.links[link][offset + f:offset + f + len(r)], r)
+                                   for f, r in chunks):
+                places.append(offset)
+        found[link] = places
+    return found
+
+
+def foreign_period(frame, link, scene):
+    """Where a link's samples leave the scene, placed by its first period."""
+    rows = frame.links[link]
+    places = scene.find(link, rows[0])
+    if not places:
+        return "has a first period found nowhere in the scene"
+    own = scene.links[link][places[0]:places[0] + len(rows)]
+    bad = np.nonzero((rows[:len(own)] != own).any(axis=1))[0]
+    if not bad.size:
+        return "has whole chunks that match the scene nowhere"
+    period = int(bad[0])
+    found = scene.find(link, rows[period])
+    return (f"period {period} holds scene sample {found[:3]}, not sample {places[0] + period} that follows"
+            f" its first period ({bad.size} periods differ)")
+
+
+def boundary_checks(test, out, scene, report, decoded, skipped, offsets, failures, notes):
+    counters = report["counter"]
+
+    # Every frame period t of every link comes from one common sample index.
+    for frame in decoded:
+        found = link_offsets(frame, scene)
+        if len(found) < 2:
+            continue
+        firsts = {link: places[0] for link, places in found.items() if len(places) == 1}
+        if len(set(firsts.values())) > 1:
+            common = max(set(firsts.values()), key=list(firsts.values()).count)
+            apart = ", ".join(f"link {link} at sample {place} ({place - common:+d} periods)"
+                              for link, place in sorted(firsts.items()) if place != common)
+            failures.append(f"frame {frame.sequence}: links not from one sample index, {apart}, the others"
+                            f" at sample {common}")
+        for link, places in sorted(found.items()):
+            if not places:
+                failures.append(f"frame {frame.sequence}: link {link} {foreign_period(frame, link, scene)}")
+
+    if not test.get("refused"):
+        return
+
+    # Opens in the order recorded, each marked by the reset that follows it before the
+    # next open, if any.
+    sequence = read_domain_events(os.path.join(out, "events.txt"))
+    followed = {}
+    for position, (kind, edge) in enumerate(sequence):
+        if kind == "open":
+            after = next((k for k, _ in sequence[position + 1:] if k in ("open", "sram_down", "ingest_down")), None)
+            followed[edge] = after
+    starts = {offset: (periods, stopped, reset) for offset, periods, stopped, reset in offsets.values()}
+
+    def opened_at(offset):
+        return next((edge for edge in followed if 0 <= edge - offset < 256), None)
+
+    # Every frame number is read whole, or counted once in a drop counter. A frame cut by
+    # an SRAM reset is counted as well, one cut by an ingest reset is not.
+    flagged = sum(1 for offset, (periods, stopped, reset) in starts.items()
+                  if reset and followed.get(opened_at(offset)) != "ingest_down")
+    counted = counters.get(DROP_SLOT, 0) + counters.get(DROP_SRAM, 0)
+    if counted != len(skipped) + flagged:
+        failures.append(f"counters 0x05C and 0x05D hold {counters.get(DROP_SLOT)} and {counters.get(DROP_SRAM)},"
+                        f" expected {len(skipped) + flagged} together: {len(skipped)} frame numbers never"
+                        f" arrived {skipped} and {flagged} arrived cut by an SRAM reset")
+    else:
+        notes.append(f"{counted} frames counted as dropped, {len(skipped)} numbers missing and {flagged} cut")
+    if report["irq_status"] >> 5 & 1:
+        failures.append(f"IRQ_STATUS bit 5 (counter saturated) is set, status {report['irq_status']:#04x}")
+
+    # Frames that open once the domain is up arrive whole. A reset of the SRAM domain
+    # drops the listed frames, so the last two opens before each one are not checked, and
+    # an ingest reset cuts the frame it finds open.
+    epochs, up, refused = [], False, 0
+    for kind, edge in sequence:
+        if kind == "sram_down":
+            if up:
+                epochs[-1] = epochs[-1][:-2]
+            up = False
+        elif kind == "fill_end":
+            up = True
+            epochs.append([])
+        elif kind == "open" and not up:
+            refused += 1
+        elif kind == "open" and followed[edge] != "ingest_down":
+            epochs[-1].append(edge)
+    missed, accepted = [], 0
+    for edge in (edge for epoch in epochs for edge in epoch):
+        match = [offset for offset in starts if 0 <= edge - offset < 256]
+        if len(match) != 1 or starts[match[0]][2]:
+            missed.append(edge)
+        else:
+            accepted += 1
+    if not epochs:
+        failures.append("no fill end was recorded")
+    if not accepted:
+        failures.append("no frame opened with the SRAM domain up arrived")
+    if missed:
+        failures.append(f"{len(missed)} frames opened with the SRAM domain up and did not arrive whole,"
+                        f" opened at samples {missed[:8]}")
+    notes.append(f"{refused} frame opens found the SRAM domain down, {accepted} opened with it up and arrived")
 
 
 # POWER-UP STATES
@@ -850,11 +1076,15 @@ def main():
     parser.add_argument("test", nargs="?")
     parser.add_argument("out", nargs="*")
     parser.add_argument("--full", action="store_true", help="full-length frames")
+    parser.add_argument("--long-fill", action="store_true", help="list the runs of the long fill build")
     parser.add_argument("--fill-timeout-ns", type=int, default=2_000_000)
     args = parser.parse_args()
     tests = test_table(args.full)
     if args.command == "compare":
         return 0 if compare([args.test] + args.out) else 1
+    if args.command == "list" and args.long_fill:
+        print(" ".join(name for name, test in tests.items() if test.get("fill") == "long"))
+        return 0
     if args.command == "list":
         print(" ".join(name for name, test in tests.items() if not test.get("trace_only") and not test.get("netlist")))
         return 0
