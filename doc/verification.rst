@@ -105,8 +105,26 @@ The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` 
      - links 0 and 1, frames of 532 periods, 17 soft resets of the ingest domain taking effect 4 ns before to 12 ns after the open of the frame that follows a whole one, held 0.3 to 1.8 µs, each followed by a start
      - every frame holds its own samples, the frame before each reset whole or cut with the ``reset`` flag
      - clock and reset plan, ``ingest_clk``
+   * - ``link_ring_a``, ``link_ring_b``
+     - terrain scene, soft resets of links 0 and 1 (2 and 3) one link at a time, two in each frame, each aimed at a ring position that no reset inside a frame has reached yet, until every position of both laps is reached on both links
+     - every period of a link holds its sample or a filler word, filler lasts to the end of the frame, all 32 ring positions reset inside a frame on both links, no framing error counted
+     - link reset
+   * - ``zero_frame``
+     - terrain scene on links 0 and 1, seven ingest resets whose 64th SCK edge falls 25 to 100 ns after the open event of a frame (about 500 to 575 ns after the sample time of its first period), each followed by a start
+     - every frame, found from its own header and chunk lengths, begins a data packet whose header has ``frame_start`` set, no other data packet has it, and at least one frame is cut to zero periods
+     - packet header
+   * - ``clear_framing``
+     - terrain scene, on each link in turn a bad framing word and then a second one with a link status clear whose 64th SCK edge falls 70 to 135 ns after the word began on the framing lane, in 5 ns steps
+     - counters ``0x065`` to ``0x068`` equal to the bad words sent (28 a link), and on every link a clear in the ingest cycle of a count
+     - status clear and counters
+   * - ``clear_lock``
+     - as ``clear_framing`` with four bad words in a row each time, so that each group drops lock, while another link keeps its data
+     - counters ``0x061`` to ``0x064`` equal to the lock losses (28 a link) and ``0x065`` to ``0x068`` to the bad words (112 a link), and on every link a clear in the ingest cycle of a lock loss
+     - status clear and counters
 
-The last three runs place a host write with the ``align`` command, which starts it so that its 64th SCK edge falls a given time before a sample clock edge counted from the last frame open, and ``fill_end_open`` with ``align_fill``, which does the same against the last word of the fill that follows the last SRAM reset. The testbench records each fill end, so the checker knows which frame opens found the SRAM domain down.
+``core_reset_open``, ``ingest_restart`` and ``ingest_reset_tail`` place a host write with the ``align`` command, which starts it so that its 64th SCK edge falls a given time before a sample clock edge counted from the last frame open, and ``fill_end_open`` with ``align_fill``, which does the same against the last word of the fill that follows the last SRAM reset. The testbench records each fill end, so the checker knows which frame opens found the SRAM domain down.
+
+The runs from ``link_ring_a`` on place their events against the design's clocks. A register write acts at its 64th SCK edge, 6.36 µs after the transaction starts, so the testbench starts each transaction that far ahead of the moment wanted. The ring position of a link reset is the entry that the write pointer would have written next, with its lap. The reset acts at the ``core_clk`` edge a fixed number of cycles after the 64th edge, which the testbench learns from every reset, and it aims each reset at a position that is still missing from the link's record. Only a reset that finds its link locked since the frame's open counts as one inside a frame. The checker compares every period of every link with the scene, and places the frame by a period that holds data. For the clears, the testbench records each ingest cycle in which a link status clear meets a receiver's count, so the checker can tell that the sweep reached the case.
 
 The hold in ``dr1_hold`` lets 200 words of every link arrive while the writer cannot write. The writer drains faster than the links fill once the channel is free, so the high-water mark is 200 words plus the few that wait in normal operation. The range 190 to 232 shows that the hold took effect and allows 32 words of pipeline.
 
@@ -145,8 +163,23 @@ The runs cost one core each. On the machine as loaded during our runs (three run
    * - ``dr1_hold``
      - 490 µs
      - 73 s
+   * - ``link_ring_a``
+     - 1,377 µs
+     - 72 s
+   * - ``link_ring_b``
+     - 1,237 µs
+     - 61 s
+   * - ``zero_frame``
+     - 813 µs
+     - 32 s
+   * - ``clear_framing``
+     - 819 µs
+     - 38 s
+   * - ``clear_lock``
+     - 967 µs
+     - 50 s
 
-With ``JOBS=3`` the whole target took 6 min 29 s, with the build of the simulator, lint and the negative checks, and with ``JOBS=4`` and the longer drain (each run about 40 µs longer) 6 min 18 s. The five DR runs add 345 s of one core to the CI, about 2 min of wall time with four jobs.
+With ``JOBS=3`` the whole target took 6 min 29 s, with the build of the simulator, lint and the negative checks, and with ``JOBS=4`` and the longer drain (each run about 40 µs longer) 6 min 18 s. The five DR runs add 345 s of one core to the CI, about 2 min of wall time with four jobs. The times of the five runs from ``link_ring_a`` on come from one later run of the whole target with ``JOBS=3``, which took 3 min 16 s on a less loaded machine.
 
 ``make -C tb/top test`` also lints ``pcu_top`` (Verilator ``-Wall`` and Yosys ``read_slang``) and runs the negative checks. Damaged copies of the ``stalls`` run's files (a flipped payload bit, a removed data packet, a frame open moved by one period, a missing or truncated report, a counted voter disagreement, one more SRAM write, a write at the end of a slot, a 225° SRAM clock lag, a high-water register that differs, a stop command three periods early, one more frame counted as sent) must each fail the check, and the unchanged copy must pass. The same is done with the ``resets_a`` run, without the extra write, which that run cannot count exactly, and with one more damage: its ingest reset recorded a frame early, so the cut frame is no longer excused from abutting the next one.
 

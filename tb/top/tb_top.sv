@@ -576,6 +576,261 @@ module tb_top;
     wait_opens(opens + count, timeout_ns);
   endtask
 
+  // EVENTS TIMED AGAINST THE LINKS
+  // ==========================================================================
+  // Time from the start of a host transaction to its 64th rising SCK edge, when a
+  // write takes effect.
+  function automatic real spi_last_edge_ps();
+    return real'(host.cs_setup + 126 * host.half_period);
+  endfunction
+
+  // First bit of a link's framing word on its lane, after the sample clock edge of the
+  // period that sends it.
+  function automatic real word_start_ps(input int link);
+    case (link)
+      0:       return real'(fe0.LEAD_PS + fe0.phase_ps + fe0.skew_ps[4] - fe0.HALF_PS / 2);
+      1:       return real'(fe1.LEAD_PS + fe1.phase_ps + fe1.skew_ps[4] - fe1.HALF_PS / 2);
+      2:       return real'(fe2.LEAD_PS + fe2.phase_ps + fe2.skew_ps[4] - fe2.HALF_PS / 2);
+      default: return real'(fe3.LEAD_PS + fe3.phase_ps + fe3.skew_ps[4] - fe3.HALF_PS / 2);
+    endcase
+  endfunction
+
+  // Sample clock edges, counted as the front-ends count them.
+  longint sclk_count = 0;
+  real    sclk_last  = 0.0;
+
+  always @(posedge fe_sclk[0]) begin
+    sclk_last = $realtime;
+    sclk_count++;
+  end
+
+`ifndef NETLIST
+  localparam real CORE_PERIOD_PS = 100000.0 / 9.0;
+  localparam real LINK_PERIOD_PS = 6250.0;
+
+  // RING POSITION AT A LINK RESET
+  // The ring's write pointer and lap after every link_clk edge. A link reset asserts
+  // the ring's reset at once, and the position recorded is the entry the ring would
+  // have written next. The reset counts as inside a frame when the link was locked at
+  // the frame's open and has not lost lock since, so its words are still samples.
+  logic [4:0] ring_state [4]   = '{5'd0, 5'd0, 5'd0, 5'd0};
+  real        ring_edge [4]    = '{0.0, 0.0, 0.0, 0.0};
+  real        ring_rise [4]    = '{-1.0, -1.0, -1.0, -1.0};
+  bit         ring_covered [4][32];
+  logic [3:0] locked_at_open   = '0;
+  logic [3:0] lost_in_frame    = '0;
+  logic [3:0] locked_last      = '0;
+
+  always @(posedge dut.ingest_clk) begin
+    if (dut.links.event_valid && dut.links.event_ready && dut.links.event_data[31:30] == 2'b01) begin
+      locked_at_open <= dut.link_locked;
+      lost_in_frame  <= '0;
+    end else begin
+      lost_in_frame <= lost_in_frame | (locked_last & ~dut.link_locked);
+    end
+    locked_last <= dut.link_locked;
+  end
+
+  function automatic bit link_in_frame(input int link);
+    return dut.frame_open && locked_at_open[link] && !lost_in_frame[link] && dut.link_locked[link];
+  endfunction
+
+  for (genvar link = 0; link < 4; link++) begin : ring_watch
+    always @(posedge fe_clk[link]) begin
+      #1;
+      ring_state[link] = dut.links.receiver[link].rx.ring.state[4:0];
+      ring_edge[link]  = $realtime - 1.0;
+    end
+
+    always @(posedge dut.links.receiver[link].rx.ring.rst)
+      if (released) begin
+        bit framed;
+        framed          = link_in_frame(link);
+        ring_rise[link] = $realtime;
+        if (framed) ring_covered[link][ring_state[link]] = 1'b1;
+        record($sformatf("ring_reset %0d %0d %0b %0d", link, ring_state[link], framed, sclk_count));
+      end
+  end
+
+  // LINK STATUS CLEAR
+  // Clears and the receivers' count enables in one ingest cycle are recorded, so the
+  // checker can tell that a sweep reached the case.
+  always @(posedge dut.ingest_clk)
+    if (dut.link_status_clear) begin
+      record("status_clear");
+      for (int link = 0; link < 4; link++) begin
+        if (clear_meets_error(link)) record($sformatf("clear_meets %0d error", link));
+        if (clear_meets_lost(link))  record($sformatf("clear_meets %0d lost", link));
+      end
+    end
+
+  function automatic bit clear_meets_error(input int link);
+    case (link)
+      0:       return dut.links.receiver[0].rx.ctrl.count_error;
+      1:       return dut.links.receiver[1].rx.ctrl.count_error;
+      2:       return dut.links.receiver[2].rx.ctrl.count_error;
+      default: return dut.links.receiver[3].rx.ctrl.count_error;
+    endcase
+  endfunction
+
+  function automatic bit clear_meets_lost(input int link);
+    case (link)
+      0:       return dut.links.receiver[0].rx.ctrl.count_lost;
+      1:       return dut.links.receiver[1].rx.ctrl.count_lost;
+      2:       return dut.links.receiver[2].rx.ctrl.count_lost;
+      default: return dut.links.receiver[3].rx.ctrl.count_lost;
+    endcase
+  endfunction
+
+  // LINK RESETS AT EVERY RING POSITION
+  // Each reset is aimed at a position of the ring that no reset inside a frame has
+  // reached yet. A register write takes effect at a core_clk edge a fixed number of
+  // cycles after its 64th SCK edge, so that edge is placed half a core_clk period ahead
+  // of the aimed one. The number of cycles is learnt from every reset.
+  real ring_latency = 4.5 * CORE_PERIOD_PS;
+
+  function automatic bit ring_complete(input int link);
+    for (int index = 0; index < 32; index++) if (!ring_covered[link][index]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic ring_aim(input int link);
+    real core_edge, landing, edge_at, start;
+    int  ahead, aim, steps, position;
+    @(posedge dut.core_clk);
+    core_edge = $realtime;
+    ahead     = int'($ceil((spi_last_edge_ps() + ring_latency + 20000.0) / CORE_PERIOD_PS));
+    aim       = 0;
+    for (int index = 0; index < 40; index++) begin
+      landing  = core_edge + CORE_PERIOD_PS * real'(ahead + index);
+      steps    = int'($floor((landing - ring_edge[link]) / LINK_PERIOD_PS));
+      position = (int'(ring_state[link]) + steps) % 32;
+      if (!ring_covered[link][position]) begin
+        aim = index;
+        break;
+      end
+    end
+    landing = core_edge + CORE_PERIOD_PS * real'(ahead + aim);
+    edge_at = landing - ring_latency;
+    start   = edge_at - spi_last_edge_ps();
+    if (start > $realtime) #(start - $realtime);
+    reg_write(ADDR_SOFT_RESET, 32'd1 << (4 + link));
+    if (ring_rise[link] > edge_at)
+      ring_latency = CORE_PERIOD_PS * ($ceil((ring_rise[link] - edge_at) / CORE_PERIOD_PS) - 0.5);
+  endtask
+
+  // In every frame up to three links that carry data are reset one after the other,
+  // and at least one link that carries data is left whole, because its chunks place
+  // the frame in the scene. A link in reset gets filler for the rest of its frame, so
+  // a frame takes one reset a link. The last link is released at the end.
+  task automatic ring_sweep(input logic [3:0] links, input longint timeout_ns);
+    int  seen, rotation, picked, carrying;
+    int  chosen [3];
+    real limit;
+    bit  done;
+    limit    = $realtime + real'(timeout_ns) * 1000.0;
+    seen     = opens;
+    rotation = 0;
+    forever begin
+      done = 1'b1;
+      for (int link = 0; link < 4; link++) if (links[link] && !ring_complete(link)) done = 1'b0;
+      if (done || $realtime >= limit) break;
+
+      while (opens == seen && $realtime < limit) begin
+        @(posedge dut.ingest_clk);
+        #1;
+      end
+      seen = opens;
+
+      carrying = 0;
+      for (int link = 0; link < 4; link++) carrying += int'(link_in_frame(link));
+      picked = 0;
+      for (int step = 0; step < 4; step++) begin
+        int link;
+        link = (rotation + step) % 4;
+        if (picked < 3 && picked < carrying - 1 && links[link] && link_in_frame(link) && !ring_complete(link)) begin
+          chosen[picked] = link;
+          picked++;
+        end
+      end
+      rotation = (rotation + 1) % 4;
+
+      for (int index = 0; index < picked; index++) ring_aim(chosen[index]);
+      if (picked > 0) reg_write(ADDR_SOFT_RESET, 32'd0);
+    end
+    if (!done) fail("the link resets did not reach every ring position in time");
+  endtask
+
+  // INGEST RESET AGAINST A FRAME OPEN
+  // The 64th SCK edge of the reset falls `offset_ps` after the open event of the frame
+  // that follows the next one to open. Frames are back to back, so that open comes a
+  // frame length after the next one.
+  task automatic reset_at_open(input int length, input longint offset_ps, input longint timeout_ns);
+    int  seen;
+    real limit, edge_at;
+    seen  = opens;
+    limit = $realtime + real'(timeout_ns) * 1000.0;
+    while (opens == seen && $realtime < limit) begin
+      @(posedge dut.ingest_clk);
+      #1;
+    end
+    if (opens == seen) begin
+      fail("no frame opened ahead of a timed ingest reset");
+      return;
+    end
+    edge_at = $realtime - 1.0 + real'(length) * 50000.0 + real'(offset_ps);
+    if (edge_at - spi_last_edge_ps() < $realtime) fail("a timed ingest reset came too late to place");
+    else #(edge_at - spi_last_edge_ps() - $realtime);
+    fork
+      begin
+        if (edge_at > $realtime) #(edge_at - $realtime);
+        record($sformatf("timed_reset %0d %0d %0d", offset_ps, sclk_count - 1, longint'($realtime - sclk_last)));
+      end
+    join_none
+    reg_write(ADDR_SOFT_RESET, 32'h1);
+  endtask
+
+  // A lock loss may take a link's data only while another link of the frame keeps all
+  // of its own, as for the ring resets.
+  function automatic bit lock_free(input int link);
+    logic [3:0] whole;
+    whole = locked_at_open & ~lost_in_frame & dut.link_locked;
+    whole[link] = 1'b0;
+    return dut.frame_open && dut.link_locked[link] && whole != '0;
+  endfunction
+
+  // LINK STATUS CLEAR AGAINST BAD FRAMING WORDS
+  // `words` bad framing words in a row on a link, then as many again with a link status
+  // clear whose 64th SCK edge falls `offset_ps` after the last of them began on the
+  // framing lane. The first group leaves the link's counts above zero for the clear.
+  // Four words drop lock, so the second group waits for the relock.
+  task automatic clear_at_error(input int link, input int words, input longint offset_ps);
+    longint period, first, second;
+    real    edge_time, edge_at, limit;
+    limit = $realtime + 60000000.0;
+    while (words > 1 && !lock_free(link) && $realtime < limit) @(posedge dut.ingest_clk);
+    if (words > 1 && !lock_free(link)) begin
+      fail($sformatf("link %0d found no frame for its timed lock losses", link));
+      return;
+    end
+    @(posedge fe_sclk[link]);
+    #1;
+    edge_time = $realtime - 1.0;
+    period    = fe0.edges - 1;
+    first     = period + ((words > 1) ? 60 : 10);
+    second    = period + ((words > 1) ? 160 : 140);
+    for (int index = 0; index < words; index++) begin
+      framing_error(link, first + index);
+      framing_error(link, second + index);
+    end
+    edge_at = edge_time + real'(second + words - 1 - period) * 50000.0 + word_start_ps(link) + real'(offset_ps);
+    if (edge_at - spi_last_edge_ps() < $realtime) fail("a timed link status clear came too late to place");
+    else #(edge_at - spi_last_edge_ps() - $realtime);
+    record($sformatf("timed_clear %0d %0d %0d", link, words, offset_ps));
+    reg_write(ADDR_ACQ_COMMAND, 32'h4);
+  endtask
+`endif
+
   // ==========================================================================
   // STIMULUS
   // ==========================================================================
@@ -696,6 +951,20 @@ module tb_top;
           void'($fscanf(file, "%d %d", value, first));
           wait_more_opens(value, longint'(first));
         end
+`ifndef NETLIST
+        "ring_sweep": begin
+          void'($fscanf(file, "%h %d", link, first));
+          ring_sweep(4'(link), longint'(first));
+        end
+        "reset_at_open": begin
+          void'($fscanf(file, "%d %d %d", value, first, second));
+          reset_at_open(value, longint'(first), longint'(second));
+        end
+        "clear_at_error": begin
+          void'($fscanf(file, "%d %d %d", link, value, first));
+          clear_at_error(link, value, longint'(first));
+        end
+`endif
         default: begin
           void'($fgets(text, file));
           fail($sformatf("unknown stimulus command %s", command));

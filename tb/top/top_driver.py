@@ -9,6 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from pcu_model import bits as bitops, coder, packet, scenes, stream  # noqa: E402
+from pcu_model import crc as crcmod  # noqa: E402
 
 # REGISTERS
 ACQ_CONTROL, FRAME_LENGTH, ACQ_COMMAND, TX_CONTROL, SOFT_RESET, IRQ_ENABLE = 0x001, 0x002, 0x004, 0x005, 0x006, 0x009
@@ -138,6 +139,49 @@ def test_table(full):
         kind="terrain", length=length,
         script=start() + [f"opens 3 {opens}", "hold 3 10000", f"opens 6 {opens}"] + stop(),
         exact=6, allow=set(), acquisitions=1, counters={}, holds=1, high_water=(190, 232))
+
+    # LINK RESETS, STATUS CLEARS AND ZERO-PERIOD FRAMES
+    # Link resets one link at a time, each aimed by the testbench at a ring position
+    # that no reset inside a frame has reached yet, until every position of both laps
+    # is covered. A frame takes one reset a link, so each run sweeps two links.
+    for name, links in (("link_ring_a", (0, 1)), ("link_ring_b", (2, 3))):
+        tests[name] = dict(
+            kind="terrain", length=length, periods=1 << 16,
+            script=start() + [f"opens 1 {opens}", f"ring_sweep {sum(1 << link for link in links):x} 2000000"]
+            + stop(),
+            exact=0, allow={"gap"}, gap_frames=(1, 1000), acquisitions=1, resets=["link_rst"],
+            counters={LOCK_LOST + link: (32, 1000) for link in links}, ring_links=links)
+
+    # Ingest resets whose 64th SCK edge falls 25 to 100 ns after the open event of a
+    # frame, about 500 to 575 ns after the sample time of its first period, each
+    # followed by a start. A frame cut to no period must still begin its data packet
+    # with frame_start set. A reset up to about 10 ns after the open event loses the
+    # frame without a number, which the continuity check does not excuse, so the sweep
+    # keeps clear of it.
+    cycles = []
+    for offset_ps in range(25000, 100001, 12500):
+        cycles += [f"reset_at_open {length} {offset_ps} 2000000", f"write {SOFT_RESET:03x} 0"] + start()
+    tests["zero_frame"] = dict(
+        kind="terrain", length=length, mask=0b0011, periods=1 << 16,
+        script=start() + [f"opens 1 {opens}"] + cycles + ["wait 50000"] + stop(),
+        exact=0, allow={"gap", "cut", "reset", "missing", "drop"}, gap_frames=(0, 1000), acquisitions=1,
+        resets=["ingest_rst"], counters={DROP_SRAM: (0, 1000)}, frame_starts=True)
+
+    # Link status clears swept against a bad framing word (one word) and against a lock
+    # loss (four words in a row), each link in turn at every offset. The counters must
+    # take every event.
+    for name, words in (("clear_framing", 1), ("clear_lock", 4)):
+        events = [f"clear_at_error {link} {words} {offset_ns * 1000}"
+                  for offset_ns in range(70, 140, 5) for link in range(4)]
+        per_link = len(events) // 4
+        counters = {FRAMING + link: (2 * words * per_link,) * 2 for link in range(4)}
+        if words == 4:
+            counters.update({LOCK_LOST + link: (2 * per_link,) * 2 for link in range(4)})
+        tests[name] = dict(
+            kind="terrain", length=length,
+            script=start() + [f"opens 1 {opens}", f"write {ACQ_COMMAND:03x} 4"] + events + ["wait 5000"] + stop(),
+            exact=0, allow={"gap"}, gap_frames=(0, 1000), acquisitions=1, counters=counters,
+            clear_sweep=words)
 
     # Short run from power-up for the comparison of random power-up states. It is not
     # part of the CI set.
@@ -763,6 +807,15 @@ def check(test, out, full):
         fifo_high = report["core_status"].get(4, 0) >> 11 & 0x7FF
         notes.append(f"link buffer high water {high} of 512 words, transmitter FIFO high water {fifo_high} of 1024")
     boundary_checks(test, out, scene, report, decoded, skipped, offsets, failures, notes)
+    if test.get("ring_links") or test.get("frame_starts") or test.get("clear_sweep"):
+        timed = read_timed(os.path.join(out, "events.txt"))
+        if test.get("ring_links"):
+            check_ring_positions(timed, test["ring_links"], failures, notes)
+            check_link_words(decoded, scene, opens, failures, notes)
+        if test.get("frame_starts"):
+            check_frame_starts(received_path, timed, scene, failures, notes)
+        if test.get("clear_sweep"):
+            check_clear_sweep(test, timed, failures, notes)
     for note in notes:
         print("NOTE " + note)
     for failure in failures:
@@ -912,6 +965,197 @@ def boundary_checks(test, out, scene, report, decoded, skipped, offsets, failure
         failures.append(f"{len(missed)} frames opened with the SRAM domain up and did not arrive whole,"
                         f" opened at samples {missed[:8]}")
     notes.append(f"{refused} frame opens found the SRAM domain down, {accepted} opened with it up and arrived")
+# LINK RESETS, STATUS CLEARS AND ZERO-PERIOD FRAMES
+
+def read_timed(path):
+    """Ring positions of the link resets, timed ingest resets and status clears, and the
+    clears that met a count of a receiver in one ingest cycle."""
+    timed = dict(ring=[], resets=[], clears=[], meets=[])
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if not parts:
+                continue
+            if parts[0] == "ring_reset":
+                timed["ring"].append((int(parts[1]), int(parts[2]), parts[3] == "1"))
+            elif parts[0] == "timed_reset":
+                timed["resets"].append(dict(offset=int(parts[1]), edge=int(parts[2]), since=int(parts[3])))
+            elif parts[0] == "timed_clear":
+                timed["clears"].append((int(parts[1]), int(parts[2]), int(parts[3])))
+            elif parts[0] == "clear_meets":
+                timed["meets"].append((int(parts[1]), parts[2]))
+    return timed
+
+
+def check_ring_positions(timed, links, failures, notes):
+    """Every link of the sweep was reset inside a frame at every position of both laps
+    of its 16-entry ring."""
+    for link in links:
+        resets = [(position, framed) for number, position, framed in timed["ring"] if number == link]
+        reached = {position for position, framed in resets if framed}
+        missing = sorted(set(range(32)) - reached)
+        if missing:
+            failures.append(f"link {link}: no reset inside a frame at ring positions {missing}"
+                            f" (entry + 16 * lap), {len(resets)} resets")
+        else:
+            notes.append(f"link {link}: {len(resets)} resets, {sum(f for p, f in resets)} inside a frame,"
+                         f" every ring position of both laps reached")
+
+
+def check_link_words(decoded, scene, opens, failures, notes):
+    """Every period of every link holds its sample or a filler word, and filler lasts to
+    the end of the frame. A frame is placed in the scene by a link period that holds
+    data and the open event before it."""
+    checked, damaged = 0, 0
+    for frame in decoded:
+        where = f"frame {frame.sequence}"
+        offset = None
+        for link in stream.links_of(frame.mask):
+            rows = frame.links[link]
+            data = np.nonzero(rows.any(axis=1))[0]
+            if not data.size:
+                continue
+            first = int(data[0])
+            for candidate in scene.find(link, rows[first]):
+                if any(0 <= edge - (candidate - first) < 256 for edge in opens):
+                    offset = candidate - first
+                    break
+            if offset is not None:
+                break
+        if offset is None:
+            failures.append(f"{where}: no link period places the frame in the scene")
+            continue
+        for link in stream.links_of(frame.mask):
+            rows = frame.links[link]
+            want = scene.links[link][offset:offset + frame.periods]
+            if len(want) != frame.periods:
+                failures.append(f"{where}: lies past the end of the scene")
+                break
+            filler = None
+            for period in range(frame.periods):
+                if not rows[period].any():
+                    filler = period if filler is None else filler
+                    continue
+                if filler is None and np.array_equal(rows[period], want[period]):
+                    continue
+                damaged += 1
+                got_text = " ".join(f"{int(value):04x}" for value in rows[period])
+                want_text = " ".join(f"{int(value):04x}" for value in want[period])
+                if filler is None:
+                    failures.append(f"{where}: link {link} period {period} holds {got_text} where the sample"
+                                    f" was {want_text}, filler from period"
+                                    f" {next((p for p in range(period + 1, frame.periods) if not rows[p].any()), '-')}")
+                else:
+                    failures.append(f"{where}: link {link} period {period} holds {got_text} after filler from"
+                                    f" period {filler}")
+                break
+            checked += 1
+    notes.append(f"{checked} frame links checked period by period, {damaged} with a word that is neither"
+                 f" its sample nor filler")
+
+
+def walk_frames(words):
+    """Frames of a received lock segment found from their own headers, each with the
+    data packet it begins and the frame_start bit of that packet's header."""
+    headers, payload = [], []
+    for number in range(len(words) // packet.PACKET_WORDS):
+        header = packet.parse_packet_header(words[number * packet.PACKET_WORDS])
+        if header["type"] == packet.DATA:
+            headers.append(words[number * packet.PACKET_WORDS])
+            payload.append(packet.payload_bits(words[number * packet.PACKET_WORDS + 1:
+                                                     (number + 1) * packet.PACKET_WORDS]))
+    bits = np.concatenate(payload) if payload else np.zeros(0, dtype=np.uint8)
+    frames, position = [], 0
+    while position < bits.size:
+        start = position
+        if bits.size - position < stream.HEADER_BITS + stream.TRAILER_BITS:
+            raise ValueError(f"{bits.size - position} bits left at bit {position}, too few for a frame")
+        header = stream.parse_frame_header(bitops.to_int(bits[position:position + stream.HEADER_BITS]))
+        if header["sync"] != stream.FRAME_SYNC:
+            raise ValueError(f"no frame header at bit {position} (sync {header['sync']:08x})")
+        position += stream.HEADER_BITS
+        for _ in range(header["chunks"]):
+            fields = stream.parse_chunk_header(bitops.to_int(bits[position:position + stream.CHUNK_HEADER_BITS]))
+            position += stream.CHUNK_HEADER_BITS + fields["length"]
+        covered = position + 32
+        trailer = stream.parse_trailer(bitops.to_int(bits[position:position + stream.TRAILER_BITS]))
+        position += stream.TRAILER_BITS
+        if position > bits.size:
+            raise ValueError(f"frame at bit {start} runs past the end of the stream")
+        packet_index = start // packet.PAYLOAD_BITS
+        frames.append(dict(start=start, end=position, bits=bits, packet=packet_index, header_word=headers[packet_index],
+                           frame_start=packet.parse_packet_header(headers[packet_index])["frame_start"],
+                           sequence=header["sequence"], periods=header["periods"], chunks=header["chunks"],
+                           trailer=trailer, crc_ok=crcmod.crc32(bits[start:covered]) == trailer["crc"]))
+        position = -(-position // packet.PAYLOAD_BITS) * packet.PAYLOAD_BITS
+    starts = {frame["packet"] for frame in frames}
+    flagged = [index for index, word in enumerate(headers)
+               if packet.parse_packet_header(word)["frame_start"] and index not in starts]
+    return frames, flagged
+
+
+def check_frame_starts(received_path, timed, scene, failures, notes):
+    """Every frame begins a data packet whose header has frame_start set, and no other
+    data packet has it. The frames are found by their own lengths, not by the bit."""
+    zero, places = [], {}
+    for number, words in enumerate(read_segments(received_path)):
+        whole = len(words) // packet.PACKET_WORDS * packet.PACKET_WORDS
+        try:
+            frames, flagged = walk_frames(words[:whole])
+        except ValueError as error:
+            failures.append(f"lock {number}: the frames cannot be walked: {error}")
+            continue
+        for index in flagged:
+            failures.append(f"lock {number}: data packet {index} has frame_start set, but no frame begins in it")
+        for index, frame in enumerate(frames):
+            if frame["periods"] == 0 and index > 0:
+                before = frames[index - 1]
+                try:
+                    decoded = stream.decode_stream(before["bits"][before["start"]:-(-before["end"] // packet.PAYLOAD_BITS)
+                                                                  * packet.PAYLOAD_BITS])
+                    found = frame_offsets(decoded[0], scene)
+                    if len(found) == 1:
+                        places[frame["sequence"]] = found[0] + decoded[0].periods
+                except stream.StreamError:
+                    pass
+            text = (f"frame {frame['sequence']} of {frame['periods']} periods and {frame['chunks']} chunks"
+                    f" (trailer reset {frame['trailer']['reset']}, CRC {'right' if frame['crc_ok'] else 'wrong'})")
+            if not frame["frame_start"]:
+                failures.append(f"lock {number}: {text} begins data packet {frame['packet']}, whose header"
+                                f" {frame['header_word']:010x} has frame_start 0")
+            if frame["periods"] == 0:
+                zero.append(frame["sequence"])
+                if frame["chunks"] or not frame["trailer"]["reset"] or not frame["crc_ok"]:
+                    failures.append(f"lock {number}: {text} is not a frame cut by a reset")
+    if not zero:
+        failures.append("no frame was cut to zero periods, so the sweep never reached the case")
+        return
+    # The cut frame's first period follows the frame before it in the scene, and its
+    # reset is the first timed one after that period's sample time.
+    for sequence in zero:
+        if sequence not in places:
+            notes.append(f"frame {sequence}: cut to zero periods")
+            continue
+        first = places[sequence]
+        after = [reset for reset in timed["resets"] if reset["edge"] >= first]
+        if after:
+            distance = (after[0]["edge"] - first) * 50 + after[0]["since"] / 1000
+            notes.append(f"frame {sequence}: cut to zero periods by an ingest reset whose 64th SCK edge fell"
+                         f" {distance:.1f} ns after the sample time of its first period")
+
+
+def check_clear_sweep(test, timed, failures, notes):
+    """The sweep placed a link status clear in the ingest cycle of a count on every link."""
+    kind = "error" if test["clear_sweep"] == 1 else "lost"
+    name = "framing error" if kind == "error" else "lock loss"
+    for link in stream.links_of(test["mask"]):
+        met = sum(1 for number, what in timed["meets"] if number == link and what == kind)
+        clears = sum(1 for number, words, offset in timed["clears"] if number == link)
+        if not met:
+            failures.append(f"link {link}: none of its {clears} timed clears met a {name} count in one ingest"
+                            f" cycle, so the sweep never reached the case")
+        else:
+            notes.append(f"link {link}: {met} of its {clears} timed clears met a {name} count in one ingest cycle")
 
 
 # POWER-UP STATES
