@@ -128,6 +128,38 @@ The runs from ``link_ring_a`` on place their events against the design's clocks.
 
 The hold in ``dr1_hold`` lets 200 words of every link arrive while the writer cannot write. The writer drains faster than the links fill once the channel is free, so the high-water mark is 200 words plus the few that wait in normal operation. The range 190 to 232 shows that the hold took effect and allows 32 words of pipeline.
 
+Power-up states
+~~~~~~~~~~~~~~~
+
+The four ``power_`` runs of the CI set each repeat one stimulus from four power-up states. Verilator starts every variable that has no initial value at zero (``+verilator+rand+reset+0``) in the first and at a random value (``+verilator+rand+reset+2``, seeds 1, 2 and 45) in the others. Block RAM starts at zero in every state, as after configuration. The testbench writes every register read with its status byte to ``reads.txt``, and the pins at every ``ref_clk`` edge after the power-up reset to ``outputs.txt``. The check fails unless, in every state:
+
+- each read gives the value that the register map gives for a run without upsets, where it gives one, with status ``101`` and no error bit,
+- each read equals the same read from the all-zero state, and the double errors were placed at the same words,
+- the outputs equal those of the all-zero state at every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus after the fill and the configuration
+     - Expected reads
+   * - ``power_idle``
+     - nothing for 50 µs, then the full set of reads (below)
+     - ``0x013`` zero, every counter zero, ``LOG_STATUS`` 0 and log entries zero, ``IRQ_STATUS`` bits 0, 5 and 6 clear
+   * - ``power_start``
+     - reads of ``0x059`` and ``0x052``, start, stop once the first frame has opened, full set
+     - as ``power_idle``, so also no voter disagreement once the link clocks have run
+   * - ``power_log``
+     - a double error 4 words ahead of the SRAM A walker, another ahead of the SRAM B walker 20 µs later, full set 15 µs after that
+     - counters ``0x043`` and ``0x045`` at 1, ``LOG_STATUS`` 2, the entries ``0x10800000`` and ``0x20800000`` plus their word addresses in that order and no lost bit, ``IRQ_STATUS`` bit 0 set, the rest as ``power_idle``
+   * - ``power_resets``
+     - start, one framing error on each link, stop after frame 1 opens, 27 core resets once the output has drained (64 idle packets in a row), configuration, start, ``0x052`` 5 µs after the next frame opens, ``SOFT_RESET`` bit 0 for 2 µs, full set 1 µs later
+     - counters ``0x065`` to ``0x068`` at 1, no drop or lock loss, the rest as ``power_idle``
+
+The full set is ``LOG_STATUS``, log entries 0 to 2, ``IRQ_STATUS``, core status ``0x013`` and counters ``0x040`` to ``0x068``. The frame counters ``0x05B`` and ``0x060`` and ``IRQ_STATUS`` bits 1 to 4 are left to the run by the register map, so for them only agreement between the states is checked.
+
+The ``double`` command flips bits 5 and 40 of one word in an SRAM model, so the zero codeword of the fill becomes a double error. The word lies the given number of words past the next read on that channel's pins. Before the first acquisition every read there is the walker's, so the walker reaches the word about that many scrub steps (1.6 µs each) later. The ``read`` command writes a read to ``reads.txt`` instead of failing the run on its status, and ``mark`` names the reads that follow.
+
 The runs cost one core each. On the machine as loaded during our runs (three runs side by side) they took:
 
 .. list-table::
@@ -178,6 +210,20 @@ The runs cost one core each. On the machine as loaded during our runs (three run
    * - ``clear_lock``
      - 967 µs
      - 50 s
+   * - ``power_resets``
+     - 4 × 824 µs
+     - 87 s
+   * - ``power_idle``
+     - 4 × 437 µs
+     - 41 s
+   * - ``power_start``
+     - 4 × 427 µs
+     - 42 s
+   * - ``power_log``
+     - 4 × 424 µs
+     - 43 s
+
+The ``power_`` rows are the sums over their four states and were measured later, in a run of the whole target in which ``stalls`` took 16 s and ``dr5_stop`` 21 s. Together the four add about 3.6 min of one core, and with ``JOBS=3`` that whole target took 2 min 41 s.
 
 With ``JOBS=3`` the whole target took 6 min 29 s, with the build of the simulator, lint and the negative checks, and with ``JOBS=4`` and the longer drain (each run about 40 µs longer) 6 min 18 s. The five DR runs add 345 s of one core to the CI, about 2 min of wall time with four jobs. The times of the five runs from ``link_ring_a`` on come from one later run of the whole target with ``JOBS=3``, which took 3 min 16 s on a less loaded machine.
 
@@ -264,6 +310,12 @@ With the older frame counting, in which ``0x060`` counted the frame ends the sti
 
 ``xcheck`` fails on the units as they stand. From a random power-up state ``irq_n`` falls 53.8 µs after the power-up reset, where it stays high from the all-zero state. Read back after the run, the random state gave 16 double errors of the stitcher RAMs (counter ``0x04D``) and one voter disagreement of the transmitter (``0x059``). This fits the stitcher's new output FIFO scrub reading words that were never written, and a triplicated transmitter register that no reset sets, whose copies start unequal. Both units must give these registers a reset or an initial value, or the image must rely on the configuration's zeros and say so.
 
+The four ``power_`` runs fail on the units as they stand, and the all-zero state passes every check in each of them:
+
+- From seed 1, counter ``0x059`` (transmitter voters) reads 1 after power-up alone. In ``power_log`` both double errors are counted, but ``LOG_STATUS`` reads 1 and the log holds only the SRAM B entry, without the lost bit.
+- From seed 2, core status ``0x013`` reads 1 and counter ``0x04A`` 1 (a transmitter FIFO single error with no data sent), and ``power_log`` loses the SRAM A entry in the same way.
+- From seed 45, ``0x013`` reads ``0x00010000``, counter ``0x04B`` 1, the log holds ``0x50000000`` and ``IRQ_STATUS`` bit 0 is set after power-up alone. Counter ``0x052`` (link receiver voters) reads 1 once the link clocks have run, and ``0xFFFFFFFF`` after the ingest reset of ``power_resets``, with ``IRQ_STATUS`` bit 5 set.
+
 Earlier findings:
 
 - ``resets_a``, ingest reset. The cut frame 6 looked as if it held samples 1,001 to 1,329 of the scene. It holds its own samples 3,335 to 3,663, but 328 of its 329 periods are saturated on every link, and the checker took the first place in the scene where its first chunk matched. The checker now compares the whole frame at every candidate place and prefers the one after a recorded open event. The frame was also held to abut frame 7, which the ingest reset does not allow. Both were checker faults, and ``resets_a`` passes.
@@ -275,8 +327,8 @@ What is not covered
 
 - No four-state run of ``pcu_top`` was made, because ``make -C tb/top four_state`` does not compile. Icarus 13 gives a syntax error on the assignment patterns with ``default`` in the struct parameters ``WRITER_RESET`` and ``SPLITTER_RESET`` of ``splitter_pkg`` (lines 173 and 274). With those two rewritten in a scratch copy, it goes on to refuse the struct ``strobe`` of ``engine_strobe``, which is assigned both continuously and in an ``always_ff`` (lines 47 to 71), and variable indices followed by a part select, such as ``stream[index][18:3]``, in ``link_rx`` (lines 155 and 185 to 191), ``acq_ctrl`` (line 103), ``acq_ctrl_next`` (lines 77 and 78) and ``frame_writer_next`` (lines 185 to 189), where it then aborts on an internal assertion (``elab_lval.cc``, line 1406). All of these are in the units. No error was reported in the top level or in ``tb_four_state.sv``, but Icarus stopped before it had elaborated the whole design. ``xcheck`` is the stand-in until the units compile.
 - Line coverage of the top-level runs has not been measured.
-- No upset is injected at the top level. Fault injection is covered per unit.
+- No upset of a protected register is injected at the top level. Fault injection is covered per unit. ``power_log`` places two double errors in SRAM words.
 - A reset in the first cycle after another reset ends is tested in the unit testbenches only, because the host port cannot time an access to one cycle.
 - DR-1 is run with the channels held by forces at the splitter's request ports, not by a scrub or a chunk read, which cannot be made to last 10 µs from the pins.
 - The write count against the frames' words is exact only in runs that lose no frame. In the reset runs only the slot offsets are checked.
-- The top-level runs check counters but not the error log, and they read no status word beyond the transmitter FIFO state and the interrupt status.
+- Only ``power_log`` checks the error log, and the runs read no status word beyond the transmitter FIFO state, its error counts (``0x013``) and the interrupt status.

@@ -32,6 +32,7 @@ VFLAGS  := --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) --build-jobs $(J
 CI_FILL := 2048
 
 CI_TESTS   := $(shell $(PYTHON) top_driver.py list)
+POWER_TESTS := $(filter power_%,$(CI_TESTS))
 FULL_TESTS := $(shell $(PYTHON) top_driver.py list --full)
 
 CI_SIM   := $(BUILD)/ci/Vtb_top
@@ -62,7 +63,7 @@ full: lint
 
 summary:
 	@for run in $(RUNS); do \
-	  grep -h "frames decoded" $(BUILD)/$$run/check.log 2>/dev/null || echo "$$run: no check result"; \
+	  grep -h "frames decoded\|power-up states" $(BUILD)/$$run/check.log 2>/dev/null || echo "$$run: no check result"; \
 	  grep -h "^PASS\|^FAIL" $(BUILD)/$$run/check.log 2>/dev/null | tail -1 || true; \
 	done
 
@@ -89,7 +90,7 @@ $(FULL_SIM): $(RTL) $(MODELS) $(TB)
 # RUNS
 # A run passes only if the simulation prints its DONE line and the model check of the
 # received stream prints PASS, so a crash, a time-out or a missing file fails it.
-$(addprefix ci-,$(CI_TESTS)): ci-%: $(CI_SIM)
+$(addprefix ci-,$(filter-out $(POWER_TESTS),$(CI_TESTS))): ci-%: $(CI_SIM)
 	rm -rf $(BUILD)/$@ && mkdir -p $(BUILD)/$@
 	$(PYTHON) top_driver.py prepare $* $(BUILD)/$@
 	timeout 1200 $(CI_SIM) +test=$* +dir=$(BUILD)/$@ > $(BUILD)/$@/sim.log 2>&1 || { tail -20 $(BUILD)/$@/sim.log; exit 1; }
@@ -147,6 +148,23 @@ xcheck: $(CI_SIM)
 	  grep -q "^DONE xcheck" $$dir/sim.log || { tail -5 $$dir/sim.log; exit 1; }; \
 	done
 	$(PYTHON) top_driver.py compare $(addprefix $(BUILD)/xcheck/,zero/outputs.txt random1/outputs.txt random2/outputs.txt)
+
+# POWER-UP STATES IN CI
+# Each power_ run repeats its stimulus from every state of `top_driver.py states`, and
+# one check judges the reads of all of them and compares their outputs edge by edge.
+# A run that crashes or times out has no DONE line, which the check fails.
+POWER_STATES := $(shell $(PYTHON) top_driver.py states)
+
+$(addprefix ci-,$(POWER_TESTS)): ci-%: $(CI_SIM)
+	rm -rf $(BUILD)/$@ && mkdir -p $(BUILD)/$@
+	for state in $(POWER_STATES); do \
+	  name=$${state%%:*}; rest=$${state#*:}; dir=$(BUILD)/$@/$$name; mkdir -p $$dir; \
+	  $(PYTHON) top_driver.py prepare $* $$dir; \
+	  timeout 600 $(CI_SIM) +test=$* +dir=$$dir +outputs=$$dir/outputs.txt +verilator+rand+reset+$${rest%%:*} \
+	    +verilator+seed+$${rest#*:} > $$dir/sim.log 2>&1 || echo "exit code $$?" >> $$dir/sim.log; \
+	done
+	$(PYTHON) top_driver.py check $* $(BUILD)/$@ > $(BUILD)/$@/check.log 2>&1 || { cat $(BUILD)/$@/check.log; exit 1; }
+	@grep -E "^(PASS|NOTE)" $(BUILD)/$@/check.log
 
 # NETLIST
 # synth_ecp5 as the project's synthesis runs it, written out as Verilog. Its closing

@@ -831,6 +831,54 @@ module tb_top;
   endtask
 `endif
 
+  // POWER-UP RUNS
+  // ==========================================================================
+  // Register reads are written with their status to reads.txt and judged by the
+  // checker, so a read that goes wrong does not end the run.
+  int reads_file = 0;
+
+  function automatic void note(input string text);
+    if (reads_file == 0) reads_file = $fopen({out_dir, "/reads.txt"}, "w");
+    if (reads_file == 0) $fatal(1, "cannot write %s/reads.txt", out_dir);
+    $fdisplay(reads_file, "%s", text);
+    $fflush(reads_file);
+  endfunction
+
+  task automatic read_note(input logic [14:0] address);
+    logic [31:0] data;
+    logic [7:0]  status;
+    host.read(address, data, status);
+    note($sformatf("read %03h %08h %02h %0d", address, data, status, longint'($realtime / 1000.0)));
+  endtask
+
+  // Two bits are flipped in the word `ahead` words past the next one the channel reads.
+  // Before the first acquisition every read on the SRAM pins is the scrub walker's, so
+  // the walker reaches the word about `ahead` scrub steps later.
+  task automatic double_error(input int channel, input int ahead);
+    int unsigned reads;
+    bit [19:0]   address;
+    bit          found;
+    reads = channel == 0 ? sram_a.read_count : sram_b.read_count;
+    found = 1'b0;
+    for (int cycle = 0; cycle < 15000 && !found; cycle++) begin
+      @(posedge sa_clk);
+      if (channel == 0 && sram_a.read_count != reads) begin
+        address = sram_a.last_access.address + 20'(ahead);
+        sram_a.flip(address, 5);
+        sram_a.flip(address, 40);
+        found = 1'b1;
+      end
+      if (channel != 0 && sram_b.read_count != reads) begin
+        address = sram_b.last_access.address + 20'(ahead);
+        sram_b.flip(address, 5);
+        sram_b.flip(address, 40);
+        found = 1'b1;
+      end
+    end
+    if (found) note($sformatf("double %0d %05h %0d", channel, address, longint'($realtime / 1000.0)));
+    else       fail($sformatf("no read on SRAM channel %0d in 100 us", channel));
+  endtask
+
   // ==========================================================================
   // STIMULUS
   // ==========================================================================
@@ -965,6 +1013,18 @@ module tb_top;
           clear_at_error(link, value, longint'(first));
         end
 `endif
+        "read": begin
+          void'($fscanf(file, "%h", first));
+          read_note(15'(first));
+        end
+        "mark": begin
+          void'($fscanf(file, "%s", text));
+          note({"mark ", text});
+        end
+        "double": begin
+          void'($fscanf(file, "%d %d", first, second));
+          double_error(first, second);
+        end
         default: begin
           void'($fgets(text, file));
           fail($sformatf("unknown stimulus command %s", command));

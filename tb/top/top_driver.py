@@ -201,6 +201,34 @@ def test_table(full):
 
     # REFUSED FRAMES, DOMAIN RESETS AT FRAME STARTS AND INGEST RESTARTS
     tests.update(boundary_tests())
+    # POWER-UP STATES
+    # Four sequences, each run from the all-zero power-up state and from random ones.
+    # Nothing in them upsets a protected register, so every read must give the value of
+    # a run without upsets, and the reads and the outputs must agree between the states.
+    # The longest goes first: framing errors, core resets once the output has drained, a
+    # new acquisition and an ingest reset in its first frame.
+    core_resets = []
+    for _ in range(27):
+        core_resets += [f"write {SOFT_RESET:03x} {SOFT_CORE:x}", "wait 1000"]
+    framing = [f"framing {link} {100 * (link + 1)}" for link in range(4)]
+    tests["power_resets"] = dict(
+        kind="terrain", length=length, framing={link: 1 for link in range(4)},
+        script=start() + [f"opens 1 {opens}"] + framing + [f"opens 2 {opens}"] + stop() + ["drain 1000000"]
+        + core_resets + configure(length) + start() + [f"opens 3 {opens}", "wait 5000"]
+        + power_reads("restarted", [LINK_VOTERS]) + soft_reset(SOFT_INGEST) + ["wait 1000"]
+        + power_reads("ingest_reset"))
+
+    # Power-up alone, the first start, and SRAM double errors ahead of both walkers.
+    tests["power_idle"] = dict(kind="terrain", length=length, script=["wait 50000"] + power_reads("idle"))
+    tests["power_start"] = dict(
+        kind="terrain", length=length,
+        script=power_reads("power_up", [TX_VOTERS, LINK_VOTERS]) + start() + [f"opens 1 {opens}"] + stop()
+        + power_reads("started"))
+    tests["power_log"] = dict(
+        kind="terrain", length=length,
+        script=["double 0 4", "wait 20000", "double 1 4", "wait 15000"] + power_reads("scrubbed"), doubles=2)
+    for name in ("power_resets", "power_idle", "power_start", "power_log"):
+        tests[name].update(power=True, trace_only=True, exact=0, allow=set(), acquisitions=0, counters={})
 
     return defaults(tests)
 
@@ -1187,6 +1215,151 @@ def compare(paths):
     return ok
 
 
+# POWER-UP RUNS
+# Each state is a Verilator start: every variable without an initial value begins at
+# zero (rand reset 0) or at the seed's random value (rand reset 2).
+POWER_STATES = [("zero", 0, 1), ("random1", 2, 1), ("random2", 2, 2), ("random45", 2, 45)]
+
+IRQ_STATUS, LOG_STATUS, LOG_BASE, TX_FIFO_ERRORS = 0x008, 0x00B, 0x100, 0x013
+COUNTER_BASE, COUNTERS = 0x040, 41
+LINK_VOTERS, TX_VOTERS = 0x052, 0x059
+LOG_READS = 3
+POWER_DIFFERENCES = 6     # differing reads listed per state
+SRAM_CLASS = (1, 2)
+
+
+def power_reads(label, addresses=None):
+    if addresses is None:
+        addresses = ([LOG_STATUS] + [LOG_BASE + entry for entry in range(LOG_READS)]
+                     + [IRQ_STATUS, TX_FIFO_ERRORS] + [COUNTER_BASE + slot for slot in range(COUNTERS)])
+    return [f"mark {label}"] + [f"read {address:03x}" for address in addresses]
+
+
+def read_power_run(path):
+    """The reads of one run as (label, address, value, status, doubles placed before it),
+    and the channel and word of every double error placed."""
+    reads, doubles, label = [], [], None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if len(parts) == 2 and parts[0] == "mark":
+                label = parts[1]
+            elif len(parts) == 5 and parts[0] == "read":
+                reads.append((label, int(parts[1], 16), int(parts[2], 16), int(parts[3], 16), len(doubles)))
+            elif len(parts) == 4 and parts[0] == "double":
+                doubles.append((int(parts[1]), int(parts[2], 16)))
+            else:
+                raise ValueError(f"line {number} of {path} is not understood: {line.strip()!r}")
+    return reads, doubles
+
+
+def power_expected(test, address, doubles):
+    """Value and mask of a read in a run without upsets, after the double errors placed so
+    far, or None where the register map leaves the value to the run."""
+    entries = [SRAM_CLASS[channel] << 28 | 1 << 23 | word for channel, word in doubles]
+    if address == LOG_STATUS:
+        return len(entries), 0x101FF
+    if LOG_BASE <= address < LOG_BASE + 256:
+        index = address - LOG_BASE
+        return (entries[index] if index < len(entries) else 0), 0xFFFFFFFF
+    if address == TX_FIFO_ERRORS:
+        return 0, 0xFFFFFFFF
+    if address == IRQ_STATUS:
+        # double error, counter saturated and log full
+        return (1 if entries else 0), 0x61
+    slot = address - COUNTER_BASE
+    if 0 <= slot < len(RAM_CLASSES) * 2:
+        return sum(1 for channel, word in doubles if slot == 2 * SRAM_CLASS[channel] + 1), 0xFFFFFFFF
+    if slot in VOTERS or slot in DROPS or LOCK_LOST <= slot < LOCK_LOST + 4:
+        return 0, 0xFFFFFFFF
+    if FRAMING <= slot < FRAMING + 4:
+        return test.get("framing", {}).get(slot - FRAMING, 0), 0xFFFFFFFF
+    return None
+
+
+def power_stimulus_reads(path):
+    with open(path) as handle:
+        return sum(1 for line in handle if line.startswith("read "))
+
+
+def check_power(test, out):
+    """Every state's reads against a run without upsets, and the reads and output traces
+    of the random states against the all-zero state."""
+    failures, notes, runs, traces = [], [], {}, {}
+    for name, _, _ in POWER_STATES:
+        where = os.path.join(out, name)
+        log_path = os.path.join(where, "sim.log")
+        if not os.path.exists(log_path):
+            failures.append(f"{name}: {log_path} is missing")
+            continue
+        with open(log_path) as handle:
+            if f"DONE {test['name']}" not in handle.read().splitlines():
+                failures.append(f"{name}: the simulation did not print DONE {test['name']}")
+                continue
+        try:
+            reads, doubles = read_power_run(os.path.join(where, "reads.txt"))
+            wanted = power_stimulus_reads(os.path.join(where, "stimulus.txt"))
+            with open(os.path.join(where, "outputs.txt")) as handle:
+                traces[name] = handle.read().splitlines()
+        except (OSError, ValueError) as error:
+            failures.append(f"{name}: {error}")
+            continue
+        runs[name] = (reads, doubles)
+        if len(reads) != wanted:
+            failures.append(f"{name}: {len(reads)} reads recorded, the stimulus has {wanted}")
+        if len(doubles) != test.get("doubles", 0):
+            failures.append(f"{name}: {len(doubles)} double errors placed, expected {test.get('doubles', 0)}")
+        if not traces[name]:
+            failures.append(f"{name}: the output trace is empty")
+        for label, address, value, status, placed in reads:
+            where_read = f"{name}, {label}: {address:03x}"
+            if status & 0xFE != 0xA0:
+                failures.append(f"{where_read} read with status {status:02x}")
+            expected = power_expected(test, address, doubles[:placed])
+            if expected is not None and value & expected[1] != expected[0]:
+                under = f" under mask {expected[1]:08x}" if expected[1] != 0xFFFFFFFF else ""
+                failures.append(f"{where_read} reads {value:08x}, expected {expected[0]:08x}{under}")
+
+    # AGAINST THE ALL-ZERO STATE
+    reference = POWER_STATES[0][0]
+    if reference in runs:
+        base_reads, base_doubles = runs[reference]
+        for name, (reads, doubles) in runs.items():
+            if name == reference:
+                continue
+            if doubles != base_doubles:
+                failures.append(f"{name}: double errors placed at {doubles}, from the all-zero state at"
+                                f" {base_doubles}")
+            differing = [(a, b) for a, b in zip(base_reads, reads) if a[:4] != b[:4]]
+            for first, other in differing[:POWER_DIFFERENCES]:
+                failures.append(f"{name}, {other[0]}: {other[1]:03x} reads {other[2]:08x} status {other[3]:02x},"
+                                f" from the all-zero state {first[2]:08x} status {first[3]:02x}")
+            if len(differing) > POWER_DIFFERENCES:
+                failures.append(f"{name}: {len(differing) - POWER_DIFFERENCES} more reads differ from the all-zero"
+                                f" state")
+    if reference in traces:
+        for name, trace in traces.items():
+            if name == reference:
+                continue
+            base = traces[reference]
+            edge = next((index for index, (a, b) in enumerate(zip(base, trace)) if a != b), None)
+            if edge is not None:
+                failures.append(f"{name}: outputs differ from the all-zero state at ref_clk edge {edge} after"
+                                f" the power-up reset: {trace[edge]} against {base[edge]}")
+            elif len(trace) != len(base):
+                failures.append(f"{name}: {len(trace)} ref_clk edges traced, {len(base)} from the all-zero state")
+        notes.append(f"{len(traces)} power-up states compared over {len(traces[reference])} ref_clk edges")
+
+    for note in notes:
+        print("NOTE " + note)
+    for failure in failures:
+        print("FAIL " + failure)
+    print(f"{test['name']}: {len(runs)} of {len(POWER_STATES)} power-up states ran,"
+          f" {len(failures)} failed checks")
+    print(("PASS " if not failures else "FAIL ") + test["name"])
+    return not failures
+
+
 # NEGATIVE CHECKS
 # Each case damages a copy of a passing run's files in one way, and the check must
 # fail on every one of them.
@@ -1316,7 +1489,7 @@ def negative(test, out, full):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["prepare", "check", "negative", "compare", "list"])
+    parser.add_argument("command", choices=["prepare", "check", "negative", "compare", "list", "states"])
     parser.add_argument("test", nargs="?")
     parser.add_argument("out", nargs="*")
     parser.add_argument("--full", action="store_true", help="full-length frames")
@@ -1330,8 +1503,14 @@ def main():
         print(" ".join(name for name, test in tests.items() if test.get("fill") == "long"))
         return 0
     if args.command == "list":
-        print(" ".join(name for name, test in tests.items() if not test.get("trace_only") and not test.get("netlist")))
+        print(" ".join(name for name, test in tests.items()
+                       if (test.get("power") or not test.get("trace_only")) and not test.get("netlist")))
         return 0
+    if args.command == "states":
+        print(" ".join(f"{name}:{reset}:{seed}" for name, reset, seed in POWER_STATES))
+        return 0
+    if args.command == "check" and tests.get(args.test, {}).get("power"):
+        return 0 if args.out and check_power(tests[args.test], args.out[0]) else 1
     if args.test not in tests:
         print(f"unknown test {args.test}, one of {' '.join(tests)}")
         return 2
