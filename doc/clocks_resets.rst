@@ -350,7 +350,7 @@ The power-up resets clear what must survive every other reset: the held link cal
    * - Domain
      - A reset of this domain alone
    * - ``ingest_clk``
-     - The sample clock stops at once and every link drops lock. The link buffers and the event queue flush jointly with the frame writer, and the frame in progress loses its close event. The writer cuts that frame at the next open event, at the shortest link's count and with the ``reset`` flag, and it holds its slot until then. The held boundary and spacing choice are kept. Acquisition stops, and the next start command restarts it with a new lock.
+     - The sample clock stops at once and every link drops lock. The link buffers and the event queue flush jointly with the frame writer, and the frame in progress loses its close event. The writer sees the event queue flush, takes no further word into that frame and cuts it at the shortest link's count with the ``reset`` flag, unless every link already has its words. The held boundary and spacing choice are kept. Acquisition stops, and the next start command restarts it with a new lock.
    * - ``link_clk[l]``
      - Link ``l`` drops lock and relocks after the reset. Inside an open frame it gets filler words until the next frame start.
    * - ``sram_clk``

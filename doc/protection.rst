@@ -261,7 +261,7 @@ Dual-clock queues
 Joint flush
 ~~~~~~~~~~~
 
-A reset of either side flushes the queue, and neither side accepts a transfer until both have finished. The writer freezes, the reader discards every entry up to the writer's frozen pointer, and then both reopen.
+A reset of either side flushes the queue, and neither side accepts a transfer until both have finished. The writer freezes, the reader discards every entry up to the writer's frozen pointer, and then both reopen. ``tmr_cdc_fifo`` gives the reader's open state as ``out_open``, low from the cycle the flush is seen until the queue reopens, so a consumer can tell what it took before a flush from what it takes after.
 
 .. list-table:: Writer states
    :header-rows: 1

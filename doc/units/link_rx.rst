@@ -453,6 +453,9 @@ Ports
    * - ``ev_valid``, ``ev_ready``, ``ev_data``
      - 1, 1, 32
      - frame events
+   * - ``ev_open``
+     - 1
+     - the event queue's read side is open, low while it flushes
    * - ``sram_mismatch``
      - 1
      - pulse, a voter of the read sides disagreed

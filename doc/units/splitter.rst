@@ -322,13 +322,19 @@ Drops, pauses and errors
   read.
 - A link that loses lock sends filler, and the chunk headers of its blocks from the first
   filler block on carry ``gap``.
-- A frame that the ingest side loses without a close event, which only an ingest reset
-  does, is cut by the writer when the next open event arrives. The cut falls at the last
-  period every link has written, the shortest link's count, and the frame ends with the
-  ``reset`` flag. Until that open event the frame holds its slot. The intakes stop at the
-  open event, and the shortest link is looked for once none holds a word, eight steps a
-  link. A word an intake took before the ingest reset belongs to the lost frame and is
-  written with it.
+- An ingest reset flushes the link buffers and the event queue, so the frame in hand loses
+  the words still in the buffers and perhaps its close event. The writer sees the flush on
+  the queue's ``ev_open`` flag. From then on the intakes of that frame take no word,
+  because the next word of a link may be the first of the restarted acquisition. An open
+  event held in the writer's intake at the flush is dropped with the queue, and a close
+  or gap event held there is still acted on. Unless every link of the frame has its words
+  by then, the frame is cut at the last period every link has written, the shortest
+  link's count, and it ends with the ``reset`` flag. The completion flags lag by two
+  cycles, so a frame whose last words were taken just before the flush can be cut whole,
+  with the flag. The shortest link is looked for once no intake holds a word, eight steps
+  a link. A word an intake took before the flush
+  belongs to the lost frame and is written with it. An open event that arrives before a
+  frame's close event cuts the frame in the same way.
 
 Resets
 ------
@@ -384,10 +390,11 @@ is taken on either side.
        splitter is down show as a gap and are counted on ``frame_drop_sram_reset``, and
        frames sent before the reset are never counted.
    * - ingest reset
-     - The link buffers and the event queue flush on the ingest side only, and this unit
-       has no port for the reset. The writer cuts the frame in hand at the next open
-       event, as described above. We dropped the synchronized reset input because its three
-       synchronizer copies see the same input and synthesis merged them.
+     - The link buffers and the event queue flush on the ingest side only. The unit has no
+       port for the reset and sees the flush on ``ev_open``, the event queue's open flag,
+       which leaves a voted register of the queue's read side. The writer then cuts the
+       frame in hand as described above. We dropped a synchronized reset input because its
+       three synchronizer copies see the same input and synthesis merged them.
    * - ``sram_power_rst``, ``core_power_rst``
      - Power-up only. They clear the frame numbers on the two sides, which start at 0.
 
@@ -456,6 +463,10 @@ Ports
      - 1, 1, 32
      - in, out, in
      - frame events
+   * - ``ev_open``
+     - 1
+     - in
+     - the event queue's read side is open, low while it flushes
    * - ``req_valid``, ``req_ready``, ``req_write``, ``req_addr``, ``req_code``
      - 2, 2, 2, 2 × 20, 2 × 72
      - out, in, out, out, out
@@ -618,10 +629,10 @@ Protected state
      - Bits
      - Next value
    * - writer state (``frame_writer.control_state``): handshakes, event intake and its
-       decode, decisions, mode, frame flags, trim and search, links in the mask, intake
-       flags, four link counts, words and chunks, turn, request entries and their
+       decode, flush flag, decisions, mode, frame flags, trim and search, links in the mask,
+       intake flags, four link counts, words and chunks, turn, request entries and their
        addresses, hand-over flag, message register
-     - 640
+     - 642
      - once from one vote
    * - intake ready flags (``frame_writer.intake``), voted to ``lb_ready`` and ``ev_ready``
      - 5
@@ -729,6 +740,15 @@ behavioural engines and a behavioural stitcher. It checks:
        must be sent or counted exactly once, the writer must count one frame, the splitter
        exactly the frames it held at the reset, and the SRAM reset count must equal the frames
        the writer took while not connected
+   * - ``core_down_discards``
+     - three frames opened while the splitter is held in reset, right after a frame written
+       whole, so the writer discards them one after another. Each must drain its own words,
+       and the two frames after the reset must be sent whole
+   * - ``ingest_reset_backlog``
+     - an ingest reset while the writer's channel is held, after the writer has taken a
+       frame's close event and before the frame's last words have left the link buffers.
+       The frame must be cut with ``reset`` and hold only its own words, and the frames
+       the source sends after the reset must be sent whole
    * - ``tc_dispatch_cut_frame``
      - an SRAM reset while a chunk read is sent and held by a busy channel, so the rewind
        must give its buffer and slot back

@@ -17,6 +17,7 @@ module tmr_cdc_fifo #(
   output logic         out_valid,
   input  logic         out_ready,
   output logic [W-1:0] out_data,
+  output logic         out_open,    // low while the read side is closed for a joint flush
   output logic         rmismatch
 );
 
@@ -35,7 +36,7 @@ module tmr_cdc_fifo #(
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo_ctrl #(.DEPTH(DEPTH)) control (
     .wclk, .wrst, .push, .w_ready(in_ready), .waddr, .level(), .read_seen(), .wmismatch,
-    .rclk, .rrst, .pop, .r_avail(out_valid), .r_open(), .raddr,
+    .rclk, .rrst, .pop, .r_avail(out_valid), .r_open(out_open), .raddr,
     .rmismatch(control_rmismatch)
   );
   /* verilator lint_on PINCONNECTEMPTY */

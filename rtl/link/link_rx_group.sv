@@ -75,6 +75,7 @@ module link_rx_group
   output logic              ev_valid,
   input  logic              ev_ready,
   output logic [31:0]       ev_data,
+  output logic              ev_open,              // low while the event queue flushes
   output logic              sram_mismatch         // pulse
 );
 
@@ -178,7 +179,7 @@ module link_rx_group
     .wclk(ingest_clk), .wrst(events_write_rst), .in_valid(event_valid), .in_ready(event_ready),
     .in_data(event_data), .wmismatch(event_wmismatch),
     .rclk(sram_clk), .rrst(events_read_rst), .out_valid(ev_valid), .out_ready(ev_ready),
-    .out_data(ev_data), .rmismatch(event_rmismatch)
+    .out_data(ev_data), .out_open(ev_open), .rmismatch(event_rmismatch)
   );
 
   // MONITOR

@@ -13,6 +13,7 @@ module frame_writer
   input  logic                         ev_valid,
   output logic                         ev_ready,
   input  logic [31:0]                  ev_data,
+  input  logic                         ev_open,         // the event queue is not flushing
 
   // SRAM CONTROLLERS, CHANNEL A IN ENTRY 0
   output logic [1:0]                   req_valid,
@@ -68,7 +69,7 @@ module frame_writer
 
   frame_writer_next next_state (
     .current(view), .frame_now, .intake_ready, .intake_voted,
-    .event_valid(ev_valid), .event_data(ev_data), .word_valid(lb_valid),
+    .event_valid(ev_valid), .event_data(ev_data), .event_open(ev_open), .word_valid(lb_valid),
     .request_ready(req_ready), .read_lease,
     .message_ready, .ready_request, .ready_ecc, .answer_valid, .answer_deny, .answer_slot,
     .fill_busy, .core_up, .core_ack,

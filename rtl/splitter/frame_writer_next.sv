@@ -10,6 +10,7 @@ module frame_writer_next
   // FRAME EVENTS AND LINK BUFFERS
   input  logic                  event_valid,
   input  logic [31:0]           event_data,
+  input  logic                  event_open,      // the event queue is not flushing
   input  logic [LINKS-1:0]      word_valid,
 
   // SRAM PORTS
@@ -55,7 +56,7 @@ module frame_writer_next
   (* keep *) logic             core_lose;
 
   always_comb begin
-    logic             core_down, decide, free, ready_want, event_ok, active, opening, trim, advance;
+    logic             core_down, decide, free, ready_want, event_ok, active, opening, trim, advance, sever;
     logic             aged, moving;
     logic             event_capture, event_take, event_full;
     logic [LINKS-1:0] capture, full;
@@ -88,12 +89,17 @@ module frame_writer_next
     // EVENT INTAKE
     // The event is taken into a register whenever the port is ready and decoded there
     // every cycle, in two registered stages, so the decisions below start from registers.
+    // An open event still held when the queue flushes is dropped with the queue, because
+    // the words of its frame are lost. A close or gap event held then belongs to the frame
+    // in hand and is kept.
+    next.flushing   = !event_open;
     event_capture   = intake_ready[LINKS] && event_valid;
     event_take      = current.take_request || current.take_discard || current.take_gap
                    || current.take_drop || current.take_close;
-    event_full      = event_capture || (current.event_full && !event_take);
+    aged            = current.event_full && !event_take
+                   && !(current.flushing && current.event_word[31:30] == EVENT_OPEN);
+    event_full      = event_capture || aged;
     next.event_full = event_full;
-    aged            = current.event_full && !event_take;
     if (intake_ready[LINKS]) next.event_word = event_data;
     intake_next[LINKS] = !event_full;
 
@@ -118,6 +124,16 @@ module frame_writer_next
     end
     next.open_last = current.open_under ? current.event_word[19:0] : current.open_clamp;
 
+    // INGEST FLUSH
+    // A frame in hand or being taken when the event queue flushes has lost the rest of its
+    // words. Its intakes take nothing more, because the next word of a link may be the
+    // restarted acquisition's first, and it is cut once a trim in progress is over, unless
+    // it is cut already or every link has its words. A close or gap event held at the
+    // flush is decided first, and an open event can only cut the frame as well, so the cut
+    // never meets another action.
+    sever = current.severed && !current.idle && !current.shrink && !current.trimming
+         && current.done != 4'hF && !(current.closing && current.all_reached);
+
     // DECISIONS
     // Taken on even cycles only and carried out on the odd cycle after, so no decision
     // sees the state half way through the last one. The message register is free only
@@ -139,7 +155,8 @@ module frame_writer_next
     next.take_gap     = event_ok && current.is_gap && current.writing && !current.closing && !current.shrink
                      && free && !ready_want;
     next.take_close   = event_ok && current.is_close && active && !current.closing && !current.shrink;
-    next.start_cut    = event_ok && current.is_open && active && !current.closing && !current.shrink;
+    next.start_cut    = (event_ok && current.is_open && active && !current.closing && !current.shrink)
+                     || (decide && sever && !(event_ok && !current.is_open));
     next.send_written = decide && current.finished && current.writing && !core_down && free && !ready_want;
 
     next.ready_wait = ready_request && !next.send_ready && !current.send_ready;
@@ -158,6 +175,7 @@ module frame_writer_next
     next.discarding = core_lose || current.take_discard || (current.waiting && answer_valid && answer_deny)
                    || (current.discarding && !current.finished);
     if (current.waiting && answer_valid) next.slot = answer_slot;
+    next.severed = (current.severed || current.flushing) && !next.idle;
 
     // FRAME SET-UP
     // The frame is set up in the cycle after its open event is taken, from the event
@@ -223,8 +241,8 @@ module frame_writer_next
       moving        = 1'b1;
     end
 
-    // An open event before the end means the ingest side lost the frame, which only an
-    // ingest reset does. The frame is cut at the last period every link has written.
+    // An ingest flush, or an open event before the end, means the ingest side lost the
+    // frame. The frame is cut at the last period every link has written.
     if (current.start_cut) begin
       next.closing = 1'b1;
       next.cut     = 1'b1;
@@ -280,7 +298,7 @@ module frame_writer_next
       next.full[index]      = full[index];
       next.consumed[index]  = consume[index];
       next.wanted[index]    = active && current.mask[index] && !current.done[index] && !moving
-                           && !current.shrink && !current.trimming;
+                           && !current.shrink && !current.trimming && !current.severed;
       decremented           = current.rest[index] - 20'd1;
       next.needs_one[index] = !current.rest[index][19];
       next.needs_two[index] = !decremented[19];
@@ -334,10 +352,14 @@ module frame_writer_next
 
     // FRAME COMPLETE
     // Found two cycles late from the registered flags, which only ever lag towards not
-    // complete, and registered again before the written message is decided.
+    // complete within a frame, and registered again before the written message is decided.
+    // The mode of a frame just taken is set a cycle before its set-up, so in the set-up
+    // cycle closing and all_reached still belong to the frame before. all_reached holds
+    // that frame's flags for two cycles more, while closing is already clear, because no
+    // event is decided before the fourth cycle after the take.
     next.all_reached = (current.done | ~current.mask | ~current.needs_one) == 4'hF;
-    next.finished    = (current.writing || current.discarding) && current.closing && !current.shrink
-                    && !current.trimming && !current.pending && current.all_reached;
+    next.finished    = (current.writing || current.discarding) && !current.opened && current.closing
+                    && !current.shrink && !current.trimming && !current.pending && current.all_reached;
 
     // The next cycle's event check, from the next values of its terms
     next.event_ok = current.beat && aged && !moving;

@@ -120,6 +120,7 @@ package splitter_pkg;
     logic             connected;     // sram_up, core_seen and core_up, registered
     logic             beat;          // decisions on even cycles, their actions on odd ones
     logic             event_ok;      // an even cycle with a decoded event and a settled length
+    logic             flushing;      // the event queue is closed for a joint flush
 
     // event intake and its decode, one and two cycles behind
     logic             event_full;
@@ -151,6 +152,7 @@ package splitter_pkg;
     logic             writing;
     logic             discarding;
     logic             opened;        // an open event was taken, the frame is set up now
+    logic             severed;       // the frame was opened before an ingest flush
     logic             closing;       // end taken or frame cut
     logic             all_reached;   // every link of the mask has its words
     logic             finished;

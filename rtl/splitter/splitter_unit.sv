@@ -23,6 +23,7 @@ module splitter_unit
   input  logic                        ev_valid,
   output logic                        ev_ready,
   input  logic [31:0]                 ev_data,
+  input  logic                        ev_open,     // the event queue is not flushing
 
   // SRAM CONTROLLERS (sram_clk), CHANNEL A IN ENTRY 0
   output logic [1:0]                  req_valid,
@@ -91,24 +92,28 @@ module splitter_unit
   logic [MESSAGE_W-1:0] message_in, message_out;
   logic                 message_wmismatch, message_rmismatch;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   tmr_cdc_fifo #(.W(MESSAGE_W), .DEPTH(4)) message_queue (
     .wclk(sram_clk), .wrst(writer_rst), .in_valid(message_push), .in_ready(message_room),
     .in_data(message_in), .wmismatch(message_wmismatch),
     .rclk(core_clk), .rrst(scheduler_rst), .out_valid(message_valid), .out_ready(message_pop),
-    .out_data(message_out), .rmismatch(message_rmismatch)
+    .out_data(message_out), .out_open(), .rmismatch(message_rmismatch)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // COMMAND QUEUE, CORE TO SRAM
   logic                 command_push, command_room, command_valid, command_pop;
   logic [COMMAND_W-1:0] command_in, command_out;
   logic                 command_wmismatch, command_rmismatch;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   tmr_cdc_fifo #(.W(COMMAND_W), .DEPTH(4)) command_queue (
     .wclk(core_clk), .wrst(scheduler_rst), .in_valid(command_push), .in_ready(command_room),
     .in_data(command_in), .wmismatch(command_wmismatch),
     .rclk(sram_clk), .rrst(reader_rst), .out_valid(command_valid), .out_ready(command_pop),
-    .out_data(command_out), .rmismatch(command_rmismatch)
+    .out_data(command_out), .out_open(), .rmismatch(command_rmismatch)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // HANDSHAKES
   // Each side's flags cross as raw register copies, one synchronizer per copy.
@@ -130,7 +135,7 @@ module splitter_unit
 
   frame_writer writer (
     .sram_clk, .sram_rst(writer_rst), .sram_power_rst(writer_power_rst),
-    .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data,
+    .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data, .ev_open,
     .req_valid, .req_ready, .req_write, .req_addr, .req_code, .fill_busy,
     .read_lease, .read_channel, .read_valid, .read_address, .read_ready, .writer_writing,
     .connected, .answer_valid, .answer_deny, .answer_slot, .ready_request, .ready_ecc, .ready_grant,

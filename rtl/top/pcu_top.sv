@@ -169,7 +169,7 @@ module pcu_top #(
   logic [3:0]       lb_valid, lb_ready, lb_double, lb_read_single, lb_read_double;
   logic [3:0][71:0] lb_code;
   logic [3:0][8:0]  lb_read_addr;
-  logic             ev_valid, ev_ready;
+  logic             ev_valid, ev_ready, ev_open;
   logic [31:0]      ev_data;
   logic             link_sram_mismatch;
 
@@ -185,7 +185,7 @@ module pcu_top #(
     .flag_relock, .flag_cut, .cut_count, .lb_high_water, .lb_scrub_single, .lb_scrub_double,
     .lb_scrub_addr, .lb_scrub_wrap, .ingest_mismatch(link_ingest_mismatch),
     .lb_valid, .lb_ready, .lb_code, .lb_double, .lb_read_single, .lb_read_double, .lb_read_addr,
-    .ev_valid, .ev_ready, .ev_data, .sram_mismatch(link_sram_mismatch)
+    .ev_valid, .ev_ready, .ev_data, .ev_open, .sram_mismatch(link_sram_mismatch)
   );
 
   // ==========================================================================
@@ -267,7 +267,7 @@ module pcu_top #(
   splitter_unit splitter (
     .sram_clk, .sram_rst_request, .sram_rst_chains, .sram_power_rst_request, .sram_power_rst_chains,
     .core_clk, .core_rst_request, .core_rst_chains, .core_power_rst_request, .core_power_rst_chains,
-    .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data,
+    .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data, .ev_open,
     .req_valid, .req_ready, .req_write, .req_addr, .req_code, .rsp_valid, .rsp_code, .rsp_double,
     .fill_busy, .cb_we, .cb_addr, .cb_code,
     .start_valid, .start_ready, .start_buf, .start_slot, .start_hdr, .buf_free, .buf_free_id,

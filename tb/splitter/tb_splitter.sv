@@ -239,7 +239,7 @@ module tb_splitter;
   // Link buffers and event queue, written in ingest_clk and read in sram_clk
   logic [3:0]       lb_valid, lb_ready, lb_double;
   logic [3:0][71:0] lb_code;
-  logic             ev_valid, ev_ready;
+  logic             ev_valid, ev_ready, ev_open;
   logic [31:0]      ev_data;
 
   for (genvar link = 0; link < 4; link++) begin : link_buffer
@@ -261,7 +261,7 @@ module tb_splitter;
     .wclk(ingest_clk), .wrst(ingest_rst), .in_valid(ev_in_valid), .in_ready(ev_in_ready),
     .in_data(ev_in_data), .wmismatch(),
     .rclk(sram_clk), .rrst(sram_rst), .out_valid(ev_valid), .out_ready(ev_ready), .out_data(ev_data),
-    .rmismatch()
+    .out_open(ev_open), .rmismatch()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -345,7 +345,7 @@ module tb_splitter;
     .sram_power_rst_request(sram_power_rst), .sram_power_rst_chains({3{sram_power_rst}}),
     .core_clk, .core_rst_request(core_hold), .core_rst_chains({3{core_rst}}),
     .core_power_rst_request(core_power_rst), .core_power_rst_chains({3{core_power_rst}}),
-    .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data,
+    .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data, .ev_open,
     .req_valid(unit_req_valid), .req_ready(unit_req_ready), .req_write, .req_addr, .req_code,
     .rsp_valid, .rsp_code, .rsp_double, .fill_busy,
     .cb_we, .cb_addr, .cb_code,
@@ -475,8 +475,9 @@ module tb_splitter;
     end
 
   // The frame the writer takes next is the oldest frame announced and not yet taken. An
-  // open event waits in the writer's intake until the writer acts on it, and an SRAM
-  // reset clears the intake as it flushes the queue.
+  // open event waits in the writer's intake until the writer acts on it. An SRAM reset
+  // clears the intake as it flushes the queue, and an ingest flush drops the event held
+  // there, so the frame taken is the first one left whose number matches the event's.
   int announced_order[$];
   int intake_order[$];
 
@@ -495,6 +496,9 @@ module tb_splitter;
         else intake_order.push_back(announced_order.pop_front());
       end
       if (dut.writer.view.take_request || dut.writer.view.take_discard) begin
+        while (intake_order.size() > 0 && 4'(intake_order[0])
+               != {dut.writer.view.event_word[29:28], dut.writer.view.event_word[21:20]})
+          void'(intake_order.pop_front());
         if (intake_order.size() == 0) fail("writer opened a frame whose event it never took");
         else writing_frame = intake_order.pop_front();
         frames_taken++;
@@ -1016,6 +1020,62 @@ module tb_splitter;
     if (frames_cut_output == 0) fail("the frame in progress was not closed with its reset flag");
   endtask
 
+  // Frames that open while the splitter is held in reset, right after a frame written whole,
+  // are discarded one after another. Each must drain its own words, so the frames after
+  // the reset hold exactly theirs.
+  task automatic test_core_down_discards();
+    add_frame(4'h3, 512);
+    source_run = 1'b1;
+    wait_until_quiet(2_000_000);
+    $display("core reset held at %0t", $realtime);
+    core_hold = 1'b1;
+    for (int index = 0; index < 3; index++) add_frame(4'h3, 300);
+    while (!(frames[4].closed && dut.writer.view.idle)) @(posedge sram_clk);
+    wait_sram(2000);
+    core_hold = 1'b0;
+    out_seq_last = -1;
+    add_frame(4'h3, 1024);
+    add_frame(4'h3, 700);
+    wait_until_quiet(4_000_000);
+    account(AFTER_CORE_RESET);
+    if (frames_unannounced != 3)
+      fail($sformatf("%0d frames taken while the splitter was down, expected 3", frames_unannounced));
+    for (int frame = 5; frame <= 6; frame++)
+      if (!frames[frame].output_done) fail($sformatf("frame %0d after the core reset was not sent", frame));
+  endtask
+
+  // An ingest reset while the writer's channel is held, after the writer has taken a frame's
+  // close event and before that frame's last words have left the link buffers. The flush
+  // loses those words, and the frame must be cut with its reset flag, never completed with
+  // words of the frames the source sends after the reset.
+  task automatic test_ingest_reset_backlog();
+    int channel;
+    for (int index = 0; index < 4; index++) add_frame(4'hF, 1024);
+    source_gap = 0;
+    source_run = 1'b1;
+    while (!(current_frame == 1 && period >= 1000)) @(posedge ingest_clk);
+    channel = int'(dut.writer.view.slot[1]);
+    stall[channel] = 1'b1;
+    while (!(frames[2].announced && period >= 20 && dut.writer.view.closing)) @(posedge sram_clk);
+    $display("ingest reset at %0t with frame 1 closed and its words waiting", $realtime);
+    source_run  = 1'b0;
+    ingest_hold = 1'b1;
+    #(100ns);
+    ingest_hold = 1'b0;
+
+    // The receivers open the next frame only after a start and a new lock, by then the
+    // link buffers are open again.
+    wait_sram(1500);
+    source_run = 1'b1;
+    wait_sram(1500);
+    stall[channel] = 1'b0;
+    wait_until_quiet(4_000_000);
+    account(LOOSE);
+    if (frames_cut_output == 0) fail("the frame that lost its words was not closed with its reset flag");
+    for (int frame = 3; frame <= 4; frame++)
+      if (!frames[frame].output_done) fail($sformatf("frame %0d after the ingest reset was not sent", frame));
+  endtask
+
   // A frame stopped while its words wait behind a held channel, so the close event shortens
   // a frame whose links have not all given their words and the writer trims its counts.
   task automatic test_stop_backlog();
@@ -1414,6 +1474,8 @@ module tb_splitter;
       "sram_reset":   test_sram_reset();
       "core_reset":   test_core_reset();
       "ingest_reset": test_ingest_reset();
+      "core_down_discards":   test_core_down_discards();
+      "ingest_reset_backlog": test_ingest_reset_backlog();
       "pause":        test_pause();
       "stop_backlog": test_stop_backlog();
       "double_error": test_double_error();

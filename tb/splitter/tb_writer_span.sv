@@ -48,7 +48,7 @@ module tb_writer_span;
 
   frame_writer dut (
     .sram_clk, .sram_rst, .sram_power_rst,
-    .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data,
+    .lb_valid, .lb_ready, .lb_code, .ev_valid, .ev_ready, .ev_data, .ev_open(1'b1),
     .req_valid, .req_ready, .req_write, .req_addr, .req_code, .fill_busy,
     .read_lease(2'b00), .read_channel(1'b0), .read_valid(1'b0), .read_address(20'd0), .read_ready,
     .writer_writing, .connected, .answer_valid, .answer_deny, .answer_slot,
