@@ -319,7 +319,7 @@ The four ``power_`` runs fail on the units as they stand, and the all-zero state
 Earlier findings:
 
 - ``resets_a``, ingest reset. The cut frame 6 looked as if it held samples 1,001 to 1,329 of the scene. It holds its own samples 3,335 to 3,663, but 328 of its 329 periods are saturated on every link, and the checker took the first place in the scene where its first chunk matched. The checker now compares the whole frame at every candidate place and prefers the one after a recorded open event. The frame was also held to abut frame 7, which the ingest reset does not allow. Both were checker faults, and ``resets_a`` passes.
-- ``resets_a``, link reset. A soft reset of link 1 in mid-frame once delivered one wrong word before the filler, with an 8,192-word fill. Period 334 of frame 1 on link 1 held ``0xFFFC`` on all four lanes where the scene has ``0xFFFF``, and filler followed from period 335. It has not shown with the 2,048-word fill, where the reset falls elsewhere.
+- ``resets_a``, link reset. A soft reset of link 1 in mid-frame once delivered one wrong word before the filler, with an 8,192-word fill. Period 334 of frame 1 on link 1 held ``0xFFFC`` on all four lanes where the scene has ``0xFFFF``, and filler followed from period 335. The ring wrote entry 0 with lap 0 and zero pairs all through the link reset, and the reader took it when it came to that entry in lap 0. The ring now writes nothing from a link reset until the reader's next pointer reset, and the unit test ``ring_resets`` resets every link at every ring position in both laps.
 - ``resets_b``, mass memory model. After a reset of the transmitter the model did not always find the word boundary again, because its search restarts from an event control on its lost lock count, which did not fire under Verilator in one of two runs. The testbench polls that count on the model's clock and restarts the search itself.
 
 What is not covered

@@ -56,7 +56,9 @@ Pointer reset and nominal spacing
 When the receiver sees clock activity on ``link_clk`` it raises a pointer reset request
 for eight ingest cycles. The request crosses into ``link_clk`` through a two-flop
 synchronizer per copy, and the write pointer is held on entry 0 while it is seen. On
-release the reader loads ``position`` with minus the wanted spacing. We call the spacing
+release the reader loads ``position`` with minus the wanted spacing. After a link reset
+the ring writes no entry until it has seen such a request, so the reset leaves every
+entry as it was and the reader meets the old lap where the writer stopped. We call the spacing
 computed this way the nominal spacing ``S``. The synchronizer adds one or two
 ``link_clk`` cycles depending on the phase of the two clocks, so the real distance between
 the write of an entry and its read lies between ``S - 1`` and ``S`` entries.
@@ -307,7 +309,8 @@ Every domain has its own reset, and every port into a domain in reset refuses tr
    * - Reset
      - Effect
    * - ``link_rst[l]`` (asynchronous request, synchronized in ``link_clk[l]``)
-     - The write pointer stops on entry 0. The reader sees stale reads and no activity,
+     - The write pointer stops on entry 0 and no entry is written until the reader's next
+       pointer reset. The reader sees stale reads and no activity,
        drops lock and gives the link filler until the next frame start, then relocks.
    * - ``ingest_rst``
      - The sample clock stops at once and every link drops lock. The link buffers and the
@@ -470,9 +473,9 @@ document, which allows it where the logic is larger than the register, as it is 
 every case. An upset in one copy is outvoted and repaired on the next clock edge. A
 transient in the single logic cone is not covered, as for the stitcher's CRC register.
 
-This covers the ring write pointer, lap bit and activity divider in each ``link_clk``, the
-receiver control in ``ingest_clk`` (state, position, spacing, counts, arrival, deskew),
-the two status counters of each receiver (``link_counter``), the acquisition sequence, the
+This covers the ring write pointer, lap bit, write enable and activity divider in each
+``link_clk``, the receiver control in ``ingest_clk`` (state, position, spacing, counts,
+arrival, deskew), the two status counters of each receiver (``link_counter``), the acquisition sequence, the
 frame counters, the calibration pipeline, the cut counter and the held calibration. Each
 receiver keeps its own registered copies of the group's read slot and held calibration, so
 the long routes from the acquisition control end at a flop.
@@ -538,6 +541,10 @@ sample clock edges less its sample index, and it must not change within a test.
      - DR-6
      - each domain's reset alone in mid-traffic, ready from the first cycle after the SRAM
        reset, a start in the first cycle after the ingest reset, held calibration kept
+   * - ``ring_resets``
+     - DR-6
+     - a link reset at each of the 16 write positions in both laps on every link (128
+       resets), every word the sample or filler, rejoin at the next frame, no framing error
    * - ``masked_link``
      - masking, DR-2
      - an absent link masked and not waited for, the length clamped to 174,592 periods for
@@ -545,11 +552,11 @@ sample clock edges less its sample index, and it must not change within a test.
    * - ``upsets``
      - protection
      - one bit of one copy at a time in every triplicated register and synchronizer of the
-       receivers and the acquisition control (1,842 upsets) during frames, exactly one
+       receivers and the acquisition control (1,854 upsets) during frames, exactly one
        ``ingest_mismatch`` pulse for each register upset, no lock loss, framing error, gap,
        cut or changed sample
 
-``make -C tb/link test`` runs the eleven tests short, built with ``FAULT_INJECT``, and an
+``make -C tb/link test`` runs the twelve tests short, built with ``FAULT_INJECT``, and an
 exhaustive check of the calibration arithmetic (``link_math``), ``make -C tb/link full``
 runs the long versions and ``make -C tb/link mutants`` builds copies of the RTL with the
 planted faults listed in ``tb/link/mutants.txt``, each of which its named test must catch.

@@ -41,16 +41,16 @@ module link_ring (
 
   // WRITE POINTER, LAP AND DIVIDER
   // One next value from one vote is loaded into all three copies.
-  logic [8:0]      state;
-  logic [8:0]      state_next;
-  logic [2:0][8:0] state_raw;
+  logic [9:0]      state;
+  logic [9:0]      state_next;
+  logic [2:0][9:0] state_raw;
   logic            mismatch;
 
-  tmr_vote #(.W(9)) state_vote (.a(state_raw[0]), .b(state_raw[1]), .c(state_raw[2]), .y(state));
+  tmr_vote #(.W(10)) state_vote (.a(state_raw[0]), .b(state_raw[1]), .c(state_raw[2]), .y(state));
 
   link_ring_next step (.init, .mismatch, .current(state), .next(state_next));
 
-  tmr_reg #(.W(9), .VOTE(1'b0)) write_pointer (
+  tmr_reg #(.W(10), .VOTE(1'b0)) write_pointer (
     .clk(link_clk), .rst, .d({3{state_next}}), .q(state_raw), .mismatch
   );
 
@@ -63,22 +63,28 @@ module link_ring (
   // Even and odd entries sit in two LUT RAMs of eight words, because the reader takes one
   // of each per cycle. The reads are asynchronous from ingest_clk, and the ring spacing
   // keeps every read at least three entries away from the entry being written.
+  // Nothing is written from a link reset until the reader's next pointer reset, so the
+  // reset never changes an entry that the reader may still take as data.
   logic [3:0]  pointer;
   logic        lap;
+  logic        writing;
   logic [9:0]  pairs;
   logic [10:0] even_ram [8];
   logic [10:0] odd_ram [8];
 
   assign pointer = state[3:0];
   assign lap     = state[4];
+  assign writing = state[9];
 
   for (genvar index = 0; index < 5; index++) begin : pair
     assign pairs[2*index+1 -: 2] = {first_bit[index], second_bit[index]};
   end
 
   always_ff @(posedge link_clk)
-    if (pointer[0]) odd_ram[pointer[3:1]]  <= {lap, pairs};
-    else            even_ram[pointer[3:1]] <= {lap, pairs};
+    if (writing) begin
+      if (pointer[0]) odd_ram[pointer[3:1]]  <= {lap, pairs};
+      else            even_ram[pointer[3:1]] <= {lap, pairs};
+    end
 
   assign even_entry = even_ram[even_index];
   assign odd_entry  = odd_ram[odd_index];

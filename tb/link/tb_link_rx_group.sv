@@ -369,7 +369,7 @@ module tb_link_rx_group;
 
     always @(posedge link_clk[link]) begin
       for (int index = 0; index < 16; index++)
-        if (dut.receiver[link].rx.ring.pointer == 4'(index)) begin
+        if (dut.receiver[link].rx.ring.writing && dut.receiver[link].rx.ring.pointer == 4'(index)) begin
           if (last_read[index] > last_write[index]) begin
             if (debug && $time - last_read[index] < 18000)
               $display("[%0t ps] link %0d entry %0d overwritten %0t ps after its read, mode %0d", $time, link,
@@ -815,6 +815,53 @@ module tb_link_rx_group;
     drain();
   endtask
 
+  // A link reset at every write position and lap of the ring of every link. Every word up
+  // to the reset must be the sample or filler, and the link rejoins a frame later.
+  function automatic logic [4:0] ring_place(input int link);
+    case (link)
+      0:       return {dut.receiver[0].rx.ring.lap, dut.receiver[0].rx.ring.pointer};
+      1:       return {dut.receiver[1].rx.ring.lap, dut.receiver[1].rx.ring.pointer};
+      2:       return {dut.receiver[2].rx.ring.lap, dut.receiver[2].rx.ring.pointer};
+      default: return {dut.receiver[3].rx.ring.lap, dut.receiver[3].rx.ring.pointer};
+    endcase
+  endfunction
+
+  task automatic test_ring_resets();
+    time lock_time;
+    int  link;
+    set_common(3000, 0);
+    for (link = 0; link < 4; link++) set_phase(link, 1800 * link);
+    frame_length = 20'd200;
+    power_up();
+    pulse_start();
+    wait_locked(4'hF, 3000, lock_time);
+    wait_frames(1, 200);
+
+    for (int reset = 0; reset < 128; reset++) begin
+      int place;
+      link  = reset / 32;
+      place = reset % 32;
+      wait (dut.control.current.frame_open && dut.control.current.period > 20'd40
+            && dut.control.current.period < 20'd120 && link_locked == 4'hF);
+      do @(posedge link_clk[link]); while (ring_place(link) != 5'(place));
+      #1000;
+      link_rst[link] = 1'b1;
+      cycles(10 + reset % 7);
+      link_rst[link] = 1'b0;
+      for (int index = 0; index < 4; index++) gap_seen[index] = -1;
+      wait_frames(1, 200);
+      if (gap_seen[link] < 0) fail($sformatf("no gap after the link %0d reset at ring place %0d", link, place));
+      for (int index = 0; index < 4; index++) gap_seen[index] = -1;
+      wait_frames(1, 200);
+      if (gap_seen[link] >= 0) fail($sformatf("link %0d did not rejoin after its reset at ring place %0d", link, place));
+    end
+    for (link = 0; link < 4; link++)
+      if (framing_error_count[link] != 16'd0)
+        fail($sformatf("link %0d counted %0d framing errors around its resets", link, framing_error_count[link]));
+    stop_and_idle(1000);
+    drain();
+  endtask
+
   // UPSETS
   // One bit of one copy at a time, in every triplicated register and synchronizer of the
   // group, while frames run. Every register upset must give exactly one mismatch pulse and
@@ -881,7 +928,7 @@ module tb_link_rx_group;
     wait_frames(1, 200);
     wait (dut.control.current.frame_open);
 
-    link_widths    = '{link_pkg::LINK_CTRL_W, 16, 16, 9, 2, 2, 2};
+    link_widths    = '{link_pkg::LINK_CTRL_W, 16, 16, 10, 2, 2, 2};
     control_widths = '{link_pkg::ACQ_CTRL_W, link_pkg::ACQ_HELD_W, 16};
     mismatch_pulses = 0;
     expected = 0;
@@ -976,6 +1023,7 @@ module tb_link_rx_group;
       "quarter_spread": test_quarter_spread(full_run ? 1000 : 6250);
       "deskew":         test_deskew();
       "resets":         test_resets();
+      "ring_resets":    test_ring_resets();
       "masked_link":    test_masked_link();
       "upsets":         test_upsets();
       default:          fail({"unknown test ", test_name});
