@@ -122,9 +122,9 @@ Reports
 Clock crossings
 ~~~~~~~~~~~~~~~
 
-Every synchronizer in the design is a ``sync_bit``, alone or inside ``tmr_sync``, and its flip-flops are named ``sync_stage``. ``scripts/flow/check_cdc.py`` finds every ``sync_stage`` flip-flop whose data does not come from another stage of the same instance. That is the first stage. For each one it walks back from the data pin through LUTs to the launching flip-flops or pins, adding the routed interconnect delays and the cell delays of the SDF. The delay is compared with the shorter of the source and destination clock periods, less the stage's setup time. The check fails when any delay exceeds its limit, when a first stage has no data input or no constrained clock, when a routed delay is missing from the SDF, or when no first stage is found at all.
+Every synchronizer in the design is a ``sync_bit``, alone or inside ``tmr_sync``, and its flip-flops are named ``sync_stage``. ``scripts/flow/check_cdc.py`` finds every ``sync_stage`` flip-flop whose data does not come from another stage of the same instance. That is the first stage. For each one it walks back from the data pin through LUTs to the launching flip-flops or pins, adding the routed interconnect delays and the cell delays of the SDF. The delay is compared with the shorter of the destination clock's period and the periods of the clocks that launch it, less the stage's setup time (bound B1 of the clock and reset plan). The check fails when any delay exceeds its limit, when a first stage has no data input or no constrained clock, when a routed delay is missing from the SDF, or when no first stage is found at all.
 
-The check bounds the skew between the bits of a Gray-coded pointer only through this limit of one period. The reset synchronizers (``reset_sync_chain``) have a constant data input and are released through their asynchronous set, so they are not in the list. The link capture ring and the held-data handshakes are crossings without a ``sync_bit`` on the data. They appear among nextpnr's cross-domain paths in WORST PATHS and are not bounded by this check.
+The check bounds the skew between the bits of a Gray-coded pointer only through this limit. The reset synchronizers (``reset_sync_chain``) have a constant data input and are released through their asynchronous set, so they are not in the list. The link capture ring and the held-data handshakes are crossings without a ``sync_bit`` on the data. They appear among nextpnr's cross-domain paths in WORST PATHS and are not bounded by this check.
 
 TMR placement
 ~~~~~~~~~~~~~

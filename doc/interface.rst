@@ -327,6 +327,8 @@ Every counter is 32 bits and stops at ``0xFFFFFFFF``. A counter reads the events
 
 Events of one counter that come from several RAMs of one class in the same cycle of ``ingest_clk`` or ``sram_clk`` count as one. Sources in ``core_clk`` that fire in the same cycle are all counted.
 
+Frames found lost in a group are counted out at a pace that the counter follows, so a large group never saturates it. The frames of a gap in frame numbers (``0x05D``) and those held in the splitter at a core reset (``0x05E``) arrive at one every 16 ``core_clk`` cycles, and the frame starts discarded by a transmitter flush (``0x05F``) at one a packet (0.92 µs). A counter read while such a group is being counted out is short of its final value.
+
 .. list-table:: RAM classes (single errors at ``0x040 + 2k``, double errors at ``0x041 + 2k``)
    :header-rows: 1
 
@@ -528,6 +530,8 @@ Where requests meet
      - Outcome
    * - Host clear of a counter and an event of that counter in the same cycle
      - The clear acts in the cycle after the one in which the 64th edge of the write is seen. An event in that cycle or later is counted after the clear, an event in an earlier cycle is discarded.
+   * - ``ACQ_COMMAND`` bit 2 and a lock loss or bad framing word of a link in the cycle the clear reaches the link group
+     - The link's status count restarts at 1, and the event is counted once in its counter (``0x061`` to ``0x068``).
    * - Host clear of an ``IRQ_STATUS`` bit and a new event of that source in the same cycle
      - The bit stays set. So does it for an event in the cycle before the clear.
    * - ``LOG_CONTROL`` clear and a new log entry chosen in the cycle the clear acts

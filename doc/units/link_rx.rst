@@ -418,7 +418,7 @@ Ports
      - data lanes outside one bit
    * - ``lock_lost_count``, ``framing_error_count``
      - 4 x 16
-     - per link, cleared by ``status_clear``
+     - per link, cleared by ``status_clear`` to 0, or to 1 when an event falls in its cycle
    * - ``cal_valid``, ``read_phase``, ``window_high``
      - 1, 2, 1
      - held calibration: read phase and the spacing choice (window 6 to 13 when set)
@@ -430,7 +430,7 @@ Ports
      - sticky until ``status_clear``
    * - ``cut_count``
      - 16
-     - frames cut by a refused transfer
+     - frames cut by a refused transfer, cleared like the counts above
    * - ``lb_high_water``
      - 4 x 10
      - link buffer high-water marks

@@ -405,15 +405,18 @@ the same way, or whose ``SLOT_DENY`` is, is counted twice, by the writer and aga
 frame number gap or as denied.
 
 The drops to be counted on ``frame_drop_sram_reset`` are held in a 16-bit count and sent as
-one pulse a cycle. No pulse is sent in a step that adds to the count, which keeps the
-decrement and the add off one path, so a pulse can come a cycle late. The count saturates at
-65,535 with the pending pulse still in it.
+one pulse every 16 cycles, because a register bus counter counts exactly only up to six
+events in 64 ``core_clk`` cycles and a gap in frame numbers can be far larger. No pulse is
+sent in a step that adds to the count, which keeps the decrement and the add off one path,
+so a pulse can come a cycle late. The count saturates at 65,535 with the pending pulse still
+in it. A core reset clears what is left of the count.
 
 The frames held at a core reset are loaded into a 5-bit count of their own in the scheduler
-state when the splitter comes up, and sent on ``frame_drop_core_held`` one pulse a cycle.
-This pulse and the one on ``frame_drop_sram_reset`` can come in the same cycle. A second
-core reset before the count is empty loses the rest of it, which can only happen within
-31 cycles of the splitter coming up.
+state when the splitter comes up, and sent on ``frame_drop_core_held`` at the same pace.
+One 4-bit wait in the scheduler state paces both, and this pulse and the one on
+``frame_drop_sram_reset`` can come in the same cycle. A second core reset before the count
+is empty loses the rest of it, which can only happen within 496 cycles of the splitter
+coming up.
 
 ``lb_ready`` and ``ev_ready`` leave registers that ``sram_rst`` clears, so they rise in the
 second cycle after the reset ends. An open event waiting in the first cycle is taken then.
@@ -713,7 +716,9 @@ behavioural engines and a behavioural stitcher. It checks:
   periods and filler flags, missing chunks and trailer flags,
 - the frame accounting after every run, ports in reset, and every buffer and slot given
   back at rest,
-- the link buffer high-water marks.
+- the link buffer high-water marks,
+- at least 16 ``core_clk`` cycles between two pulses of ``frame_drop_sram_reset``, and
+  between two of ``frame_drop_core_held``.
 
 .. list-table:: CI runs (fill of 4,096 words)
    :header-rows: 1
@@ -749,6 +754,9 @@ behavioural engines and a behavioural stitcher. It checks:
        frame's close event and before the frame's last words have left the link buffers.
        The frame must be cut with ``reset`` and hold only its own words, and the frames
        the source sends after the reset must be sent whole
+   * - ``drop_burst``
+     - the core reset held while the writer takes eight frames, which the splitter then
+       counts from one gap in frame numbers
    * - ``tc_dispatch_cut_frame``
      - an SRAM reset while a chunk read is sent and held by a busy channel, so the rewind
        must give its buffer and slot back

@@ -211,7 +211,7 @@ The register bus was written against event pulses in given clocks, and some unit
      - Conversion
    * - ``link_lock_lost[l]``, ``link_framing_error[l]``
      - ``lock_lost_count[l]``, ``framing_error_count[l]``
-     - one pulse in ``ingest_clk`` for each change of the count to a nonzero value, so a status clear is not counted
+     - one pulse in ``ingest_clk`` for each change of the count to a nonzero value, and for a nonzero count in the cycle after ``status_clear``, so a status clear is not counted and an event in its cycle is
    * - ``frame_accepted``, ``frame_drop_slot``, ``frame_drop_sram_reset``
      - splitter, ``core_clk``
      - ``pulse_cross`` into ``sram_clk``, where the register bus takes them

@@ -87,8 +87,8 @@ Frame start
 The stitcher's interface carries no frame marker, and the FIFO word has no spare bit, so the transmitter finds frame starts in the stream. A data packet has ``frame_start`` set when its first two stream words are a valid frame header:
 
 - word 0 bits ``[63:32]`` equal the frame sync ``0x1ACFFC1D``,
-- word 1 has its 27 reserved bits zero, a nonzero link mask and a nonzero period count,
-- the chunk count equals the number of links in the mask times the period count divided by 512 and rounded up.
+- word 1 has its 27 reserved bits zero and a nonzero link mask,
+- the chunk count equals the number of links in the mask times the period count divided by 512 and rounded up, which is zero for a frame cut before its first period.
 
 The check runs in three register steps as the words move from ``e`` to ``b``. Note that this is a content test. A packet boundary inside a frame whose data happen to form a valid header would be flagged too. For random data that takes about 70 fixed bits, about once in 10\ :sup:`21` packets or once in 3 × 10\ :sup:`7` years at the full packet rate, but a deliberately built raw chunk could do it. A frame marker from the stitcher would remove the risk and is the fix we would make if the stitcher interface changes.
 
@@ -107,7 +107,7 @@ The transmitter counts frames for the host, because only it knows which frames r
 - ``frame_sent`` pulses for a data packet whose first stream word carries the frame sync, once the header of the packet after it has reached the link word register. The mass memory keeps a packet only when the next header follows it, so a packet cut by a reset of ``tx_clk`` is not counted as sent.
 - ``frame_dropped`` pulses once for every frame sync written at a packet boundary that a flush discarded before its packet was sent.
 
-The write side counts frame syncs written at packet position 0 in a 4-bit Gray counter that is never reset, next to the packet count. The read side counts the frames it has accounted for, sent or dropped, in another never-reset 4-bit count. While the flush has the write side closed, the read side copies the written count. Once the write side has opened again and the packet in flight has ended, the difference between the copy and the accounted count is the number of frames the flush discarded, and the read side reports them at one every four or five cycles. A 4-bit count is enough because the FIFO and the word registers hold at most 14 frame starts.
+The write side counts frame syncs written at packet position 0 in a 4-bit Gray counter that is never reset, next to the packet count. The read side counts the frames it has accounted for, sent or dropped, in another never-reset 4-bit count. While the flush has the write side closed, the read side copies the written count. Once the write side has opened again and the packet in flight has ended, the difference between the copy and the accounted count is the number of frames the flush discarded, and the read side reports them at one a packet, in payload word 3, so that the host's counter takes them exactly. A 4-bit count is enough because the FIFO and the word registers hold at most 14 frame starts.
 
 A frame whose first packet went out before a flush counts as sent even if the flush cut its tail, because the transmitter cannot tell the end of a frame from a pause of the stitcher. The mass memory sees such a frame without its trailer. The accounting uses the frame sync alone, not the whole header check of ``frame_start``, so a raw chunk that places the sync word at a packet boundary is counted as a frame of its own.
 
@@ -399,7 +399,7 @@ The file is read with the model in ``model/pcu_model``. ``tb/tx/frames.py`` spli
 Verification
 ------------
 
-``make -C tb/tx test`` lints the unit (Verilator ``-Wall`` and Yosys ``read_slang``), builds the testbench with Verilator and runs the tests below. The stream is 60 frames (592 packets) built by the model from generated scenes, with one to four links and one to 1,400 periods. The worst-rate stream is 12 frames of four raw links and 519 periods. Every test ends with the frame accounting check: the frames counted as sent equal the frame starts the mass memory received, and sent and dropped together equal the frame starts written.
+``make -C tb/tx test`` lints the unit (Verilator ``-Wall`` and Yosys ``read_slang``), builds the testbench with Verilator and runs the tests below. The stream is 60 frames (592 packets) built by the model from generated scenes, with one to four links and one to 1,400 periods, and one frame of no periods. The worst-rate stream is 12 frames of four raw links and 519 periods. Every test ends with the frame accounting check: the frames counted as sent equal the frame starts the mass memory received, and sent and dropped together equal the frame starts written.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +429,7 @@ Verification
    * - ``power_up``
      - the ``training`` run from two random power-up states (Verilator ``+verilator+rand+reset+2``), with no voter disagreement reported
    * - ``negative``
-     - planted faults (ready ignored, no ``frame_start``, no ``fifo_ecc``, no word clear on a flush, write-side packet position kept through a flush, discarded frames never reported, swapped ODDRX2F bits, two copies upset, disagreements counted during the ``tx_clk`` reset, a flipped bit in the received file), each of which must fail its test
+     - planted faults (ready ignored, no ``frame_start``, no ``fifo_ecc``, no word clear on a flush, write-side packet position kept through a flush, discarded frames never reported, discarded frames reported every four cycles, no ``frame_start`` on a frame of no periods, swapped ODDRX2F bits, two copies upset, disagreements counted during the ``tx_clk`` reset, a flipped bit in the received file), each of which must fail its test
 
 The FIFO itself, the scrub walker and the upsets inside ``rtl/common`` are covered by that library's own tests and are not repeated here.
 

@@ -186,8 +186,8 @@ def build_frame(links, mask, periods=None, sequence=0, frame_class=0, chunk_flag
         raise ValueError("empty link mask")
     if periods is None:
         periods = min(np.asarray(links[link]).shape[0] for link in ranks)
-    if not 1 <= periods <= max_periods(count):
-        raise ValueError(f"{periods} periods is outside 1 to {max_periods(count)} for {count} links")
+    if not 0 <= periods <= max_periods(count):
+        raise ValueError(f"{periods} periods is outside 0 to {max_periods(count)} for {count} links")
     samples = [_link_samples(links[link], periods) for link in ranks]
     chunk_flags = chunk_flags or {}
     chunks = chunk_count(periods, count)
@@ -327,7 +327,7 @@ def _decode_frame(bits, reader):
     ranks = links_of(header["mask"])
     count = len(ranks)
     periods = header["periods"]
-    if not count or not 1 <= periods <= max_periods(count):
+    if not count or not 0 <= periods <= max_periods(count):
         raise StreamError(f"frame of {periods} periods on mask {header['mask']:04b}")
     if header["chunks"] != chunk_count(periods, count):
         raise StreamError(f"frame header gives {header['chunks']} chunks, expected {chunk_count(periods, count)}")

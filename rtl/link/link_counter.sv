@@ -15,9 +15,10 @@ module link_counter #(
 
   tmr_vote #(.W(W)) voter (.a(stored[0]), .b(stored[1]), .c(stored[2]), .y(count));
 
+  // An event in the cycle of a clear is the first one after it.
   always_comb begin
     next = count;
-    if (clear)       next = '0;
+    if (clear)       next = W'(enable);
     else if (enable) next = count + 1'b1;
   end
 

@@ -117,20 +117,26 @@ module splitter_next
     for (int engine = 0; engine < ENGINES; engine++)
       if (buf_free[engine]) next.buffer_free[2 * engine + int'(buf_free_id[engine])] = 1'b1;
 
-    // No frame is counted out in a step that adds to the count, which keeps the
-    // decrement and the add off one path. The pulses only come a cycle later.
+    // DROP COUNT PULSES
+    // Counted out at one every 16 cycles, because a register bus counter takes at most
+    // six events in its 64-cycle scan and a gap in frame numbers can be large. No frame
+    // is counted out in a step that adds to the count, which keeps the decrement and the
+    // add off one path. The pulses only come a cycle later.
     adding    = current.step == STEP_TALLY || current.step == STEP_DROP;
     lost_base = current.lost;
-    if (current.lost != 16'd0 && !adding) begin
+    if (current.lost != 16'd0 && !adding && current.drop_wait == 4'd0) begin
       lost_pulse = 1'b1;
       lost_base  = current.lost - 16'd1;
     end
     next.lost = lost_base;
 
-    if (current.held_left != '0) begin
+    if (current.held_left != '0 && current.drop_wait == 4'd0) begin
       held_pulse     = 1'b1;
       next.held_left = current.held_left - RECORD_W'(1);
     end
+
+    if (lost_pulse || held_pulse)      next.drop_wait = 4'd15;
+    else if (current.drop_wait != 4'd0) next.drop_wait = current.drop_wait - 4'd1;
 
     // The gap before a request is taken from the registered queue head in the grant step
     // and saturated in the next, which keeps the subtraction and the saturation apart.

@@ -328,6 +328,7 @@ package splitter_pkg;
     logic                skip_over;       // more than 65,535 of them
     logic [15:0]         lost;            // frames dropped by an SRAM reset, to be counted
     logic [RECORD_W-1:0] held_left;       // frames lost with the records at the last core reset, to be counted
+    logic [3:0]          drop_wait;       // cycles until the next drop count pulse
   } splitter_t;
 
   localparam splitter_t SPLITTER_RESET = '{ack: 1'b1, buffer_free: '1, default: '0};

@@ -5,6 +5,7 @@ module pcu_events (
   input  logic             ingest_rst,
   input  logic [3:0][15:0] lock_lost_count,
   input  logic [3:0][15:0] framing_error_count,
+  input  logic             link_status_clear,        // pulse, as the counts take it
   output logic [3:0]       link_lock_lost,           // pulses
   output logic [3:0]       link_framing_error,
 
@@ -34,21 +35,28 @@ module pcu_events (
 );
 
   // LINK COUNTERS
-  // A count that moves to a nonzero value is one event. A clear moves it to zero.
+  // A count that moves to a nonzero value is one event. A clear moves it to zero, or
+  // to one when an event falls in its cycle, so a count of one after a clear is an
+  // event even if the count was one before.
   logic [3:0][15:0] lock_lost_last, framing_error_last;
+  logic             cleared;
 
   always_ff @(posedge ingest_clk or posedge ingest_rst)
     if (ingest_rst) begin
       lock_lost_last     <= '0;
       framing_error_last <= '0;
+      cleared            <= 1'b0;
       link_lock_lost     <= '0;
       link_framing_error <= '0;
     end else begin
       lock_lost_last     <= lock_lost_count;
       framing_error_last <= framing_error_count;
+      cleared            <= link_status_clear;
       for (int link = 0; link < 4; link++) begin
-        link_lock_lost[link]     <= lock_lost_count[link] != lock_lost_last[link] && lock_lost_count[link] != '0;
-        link_framing_error[link] <= framing_error_count[link] != framing_error_last[link] && framing_error_count[link] != '0;
+        link_lock_lost[link]     <= (cleared || lock_lost_count[link] != lock_lost_last[link])
+                                    && lock_lost_count[link] != '0;
+        link_framing_error[link] <= (cleared || framing_error_count[link] != framing_error_last[link])
+                                    && framing_error_count[link] != '0;
       end
     end
 

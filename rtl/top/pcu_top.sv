@@ -424,7 +424,7 @@ module pcu_top #(
                                      .chains(sram_power_rst_chains), .rst(events_sram_power_rst));
 
   pcu_events events (
-    .ingest_clk, .ingest_rst(events_ingest_rst), .lock_lost_count, .framing_error_count,
+    .ingest_clk, .ingest_rst(events_ingest_rst), .lock_lost_count, .framing_error_count, .link_status_clear,
     .link_lock_lost, .link_framing_error,
     .core_clk, .core_rst(events_core_rst), .frame_accepted_core, .frame_drop_slot_core, .frame_drop_sram_reset_core,
     .frame_drop_core_held, .frame_drop_stitcher, .frame_drop_flush(tx_frame_dropped), .frame_drop_tx,

@@ -67,9 +67,11 @@ module tx_framer
   // link word register, in payload word 2, because the mass memory keeps a packet only
   // when the next header follows it. Frame starts written before a flush and never
   // sent are counted as discarded once the write side has opened again, in a payload
-  // word 5 mod 8, which is after any count of the packet that ended. The three steps
-  // never fall in one cycle. These are counts for the host, so the next value is
-  // formed once from the vote and loaded into all three copies.
+  // word 5 mod 8, which is after any count of the packet that ended. They are reported
+  // at one a packet, in payload word 3, because a register bus counter takes at most
+  // six events in 64 core_clk cycles. The three steps never fall in one cycle. These
+  // are counts for the host, so the next value is formed once from the vote and loaded
+  // into all three copies.
   logic [2:0][$bits(frames_t)-1:0] frames_q;
   logic [2:0][3:0]                 accounted_q;
   frames_t                         frames_now, frames_next;
@@ -92,7 +94,7 @@ module tx_framer
 
   always_comb begin
     frame_sent    = state_q[0].word[2:0] == 3'd2 && frames_now.frame_done;
-    frame_dropped = state_q[0].word[1:0] == 2'd3 && frames_now.discard != '0;
+    frame_dropped = state_q[0].word == 8'd3 && frames_now.discard != '0;
 
     frames_next = frames_now;
     if (state_q[0].header) begin
@@ -191,8 +193,9 @@ module tx_framer
   // FRAME HEADER CHECK
   // A data packet starts a frame when its first two stream words are a frame
   // header: the sync word, zero reserved bits, a link mask and a chunk count that
-  // agrees with the period count. The check runs in three steps as a word moves
-  // from e to b, one carry chain or compare in each.
+  // agrees with the period count. A frame cut before its first period has no periods
+  // and no chunks, and it starts a frame like any other. The check runs in three steps
+  // as a word moves from e to b, one carry chain or compare in each.
   logic [19:0] periods;
   logic [3:0]  mask;
   logic        sync_e, zero_e;
@@ -201,7 +204,7 @@ module tx_framer
 
   assign {periods, mask} = word_e[63:40];
   assign sync_e   = word_e[63:32] == FRAME_SYNC;
-  assign zero_e   = word_e[26:0] == '0 && periods != '0 && mask != '0;
+  assign zero_e   = word_e[26:0] == '0 && mask != '0;
   assign blocks_e = {1'b0, periods[19:9]} + 12'(periods[8:0] != 9'd0);
   assign links_e  = 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
 

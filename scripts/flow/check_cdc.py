@@ -180,7 +180,8 @@ def main():
         limit = min([periods[clock]] + launch_periods) - setup
         status = "ok" if delay <= limit else "FAIL"
         if status == "FAIL":
-            problems.append(f"{name}: {delay:.3f} ns into the first stage exceeds {limit:.3f} ns of {clock}")
+            problems.append(f"{name}: {delay:.3f} ns into the first stage exceeds {limit:.3f} ns, the shorter"
+                            f" of the {clock} and launch periods less setup")
         rows.append((status, name, ",".join(sorted(base_clock(c) for c in launch)), clock, levels, delay, limit))
 
     if not rows:
@@ -196,15 +197,19 @@ def main():
         print(line)
     by_clock = collections.defaultdict(list)
     for row in rows:
-        by_clock[row[3]].append(row[5])
-    for clock, delays in sorted(by_clock.items()):
-        print(f"{clock}: {len(delays)} first stages, worst {max(delays):.3f} ns of {periods[clock]:.3f} ns")
+        by_clock[row[3]].append(row)
+    for clock, stages in sorted(by_clock.items()):
+        tightest = min(stages, key=lambda row: row[6] - row[5])
+        print(f"{clock}: {len(stages)} first stages, least margin {tightest[6] - tightest[5]:.3f} ns"
+              f" ({tightest[5]:.3f} ns of {tightest[6]:.3f} ns from {tightest[2]}),"
+              f" worst delay {max(row[5] for row in stages):.3f} ns")
     print(f"{len(rows)} synchronizer first stages")
     if problems:
         for problem in problems[:40]:
             print(f"FAIL {problem}")
         return 1
-    print("PASS every synchronizer first stage is reached within its destination period")
+    print("PASS every synchronizer first stage is reached within the shorter of its source and destination"
+          " periods, less its setup time")
     return 0
 
 

@@ -369,8 +369,10 @@ module tb_splitter;
   longint frames_taken;             // open events the writer took, each with a number
   longint frames_unannounced;       // of those, taken while the writer was not connected
   bit  check_policy = 1'b1;
+  longint core_cycle, sram_drop_cycle = -16, held_drop_cycle = -16;
 
   always @(posedge core_clk) begin
+    core_cycle++;
     if (!core_rst) begin
       if (frame_accepted) begin
         int slot, count;
@@ -413,8 +415,19 @@ module tb_splitter;
         end
       end
       if (dut.scheduler.view.step == STEP_DROP) listed.delete();
-      if (frame_drop_sram_reset) drop_sram_count++;
-      if (frame_drop_core_held) drop_held_count++;
+      // Drop pulses are paced for the register bus counters, which take six in 64 cycles.
+      if (frame_drop_sram_reset) begin
+        if (core_cycle - sram_drop_cycle < 16)
+          fail($sformatf("SRAM reset drops %0d cycles apart", core_cycle - sram_drop_cycle));
+        sram_drop_cycle = core_cycle;
+        drop_sram_count++;
+      end
+      if (frame_drop_core_held) begin
+        if (core_cycle - held_drop_cycle < 16)
+          fail($sformatf("held frame drops %0d cycles apart", core_cycle - held_drop_cycle));
+        held_drop_cycle = core_cycle;
+        drop_held_count++;
+      end
     end else begin
       listed.delete();
     end
@@ -970,6 +983,23 @@ module tb_splitter;
       if (!frames[frame].output_done) fail($sformatf("frame %0d after the SRAM reset was not sent", frame));
   endtask
 
+  // Frames taken while the splitter is held in reset show as one gap at the next request.
+  // The monitor checks that their drop pulses are paced.
+  task automatic test_drop_burst();
+    for (int index = 0; index < 14; index++) add_frame(4'h1, 512);
+    source_gap = 0;
+    source_run = 1'b1;
+    while (accepted_count < 2) @(posedge core_clk);
+    core_hold = 1'b1;
+    while (frames_unannounced < 8) @(posedge sram_clk);
+    core_hold = 1'b0;
+    wait_until_quiet(10_000_000);
+    account(AFTER_CORE_RESET);
+    if (drop_sram_count != frames_unannounced)
+      fail($sformatf("%0d frames counted as SRAM drops, %0d taken while the writer was not connected",
+                     drop_sram_count, frames_unannounced));
+  endtask
+
   task automatic test_core_reset();
     int held_at_reset, written_waiting;
     for (int index = 0; index < 8; index++) add_frame(4'hF, full_size ? 4096 : 1536);
@@ -1473,6 +1503,7 @@ module tb_splitter;
       "span_full":    test_span(3);
       "sram_reset":   test_sram_reset();
       "core_reset":   test_core_reset();
+      "drop_burst":   test_drop_burst();
       "ingest_reset": test_ingest_reset();
       "core_down_discards":   test_core_down_discards();
       "ingest_reset_backlog": test_ingest_reset_backlog();

@@ -615,7 +615,7 @@ def check(test, out, full):
         if ambiguous:
             notes.append(f"{where}: {ambiguous}")
         if offset is None:
-            if frame.missing and len(frame.missing) == frame.chunks:
+            if len(frame.missing) == frame.chunks:
                 continue
             failures.append(f"{where}: no chunk matches the scene")
             continue

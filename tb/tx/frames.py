@@ -17,7 +17,8 @@ KINDS = ["terrain", "cloud", "dark", "saturated", "random"]
 
 def frame_plan(seed, count, fixed=None):
     """Mask, length and scene of each frame. Lengths run from one period to a few chunks,
-    unless `fixed` gives one (mask, periods, kind) for every frame."""
+    and frame 3 has none, as a frame cut before its first period, unless `fixed` gives one
+    (mask, periods, kind) for every frame."""
     if fixed is not None:
         return [fixed] * count
     rng = np.random.default_rng(seed)
@@ -26,6 +27,8 @@ def frame_plan(seed, count, fixed=None):
         mask = int(rng.integers(1, 16))
         if index % 7 == 3:
             periods = int(rng.integers(1, 8))
+            if index == 3:
+                periods = 0
         else:
             periods = int(rng.integers(8, 1400))
         plan.append((mask, periods, KINDS[index % len(KINDS)]))
@@ -35,7 +38,7 @@ def frame_plan(seed, count, fixed=None):
 def build_frames(seed, count, fixed=None):
     frames = []
     for index, (mask, periods, kind) in enumerate(frame_plan(seed, count, fixed)):
-        links = scenes.make_scene(kind, mask, periods, seed=seed, frame=index)
+        links = scenes.make_scene(kind, mask, max(periods, 1), seed=seed, frame=index)
         frames.append(stream.build_frame(links, mask, periods, sequence=index))
     return frames
 
@@ -95,7 +98,8 @@ def check(path, seed, count, expect_all, allow_cut, fixed=None):
             failures.append(f"frame sequence {frame.sequence} was never sent")
             continue
         mask, periods, kind = plan[frame.sequence]
-        links = scenes.make_scene(kind, mask, periods, seed=seed, frame=frame.sequence)
+        links = scenes.make_scene(kind, mask, max(periods, 1), seed=seed, frame=frame.sequence)
+        links = {link: samples[:periods] for link, samples in links.items()}
         if not frame.crc_ok or frame.crc != reference.crc:
             failures.append(f"frame {frame.sequence}: CRC {frame.crc:08x}, expected {reference.crc:08x}")
         for link, samples in links.items():

@@ -53,6 +53,10 @@ mutant position_kept tx_core.sv "if (flush_q[copy][0] || last) position_d[copy] 
   "if (last) position_d[copy] = '0;" tx_reset
 mutant drops_unreported tx_framer.sv "frames_next.discard = frames_now.snapshot - accounted_now;" \
   "frames_next.discard = '0;" tx_reset
+mutant drops_unpaced tx_framer.sv "frame_dropped = state_q[0].word == 8'd3" \
+  "frame_dropped = state_q[0].word[1:0] == 2'd3" tx_reset
+mutant empty_frame_unmarked tx_framer.sv "word_e[26:0] == '0 && mask != '0;" \
+  "word_e[26:0] == '0 && periods != '0 && mask != '0;" random
 mutant reset_disagreement tx_status.sv "(tx_mismatch || event_mismatch) && !tx_rst" \
   "tx_mismatch || event_mismatch" training "+verilator+rand+reset+2 +verilator+seed+1"
 mutant lane_order ODDRX2F.v "      odd_bit <= captured[1];" "      odd_bit <= captured[2];" random +lanes

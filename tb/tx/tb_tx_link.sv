@@ -339,12 +339,20 @@ module tb_tx_link;
   // FRAME ACCOUNTING
   // Every frame whose first word was written is counted exactly once: as sent when
   // the mass memory received its first packet, or as dropped.
-  int frames_sent_count    = 0;
-  int frames_dropped_count = 0;
+  // Drops come at most one in 64 cycles, which a register bus counter takes exactly.
+  int     frames_sent_count    = 0;
+  int     frames_dropped_count = 0;
+  longint core_cycle = 0, dropped_cycle = -64;
 
   always @(posedge core_clk) begin
-    if (frame_sent)    frames_sent_count++;
-    if (frame_dropped) frames_dropped_count++;
+    core_cycle++;
+    if (frame_sent) frames_sent_count++;
+    if (frame_dropped) begin
+      if (core_cycle - dropped_cycle < 64)
+        fail($sformatf("frame drops %0d core_clk cycles apart", core_cycle - dropped_cycle));
+      dropped_cycle = core_cycle;
+      frames_dropped_count++;
+    end
   end
 
   task automatic check_frames();
