@@ -25,7 +25,8 @@ Conventions
 - Every register has an asynchronous active-high reset ``rst`` that is asserted asynchronously and released synchronously by ``reset_sync``, and that reaches its unit through a ``reset_tap``. The exceptions are listed under Dual-clock queues.
 - Error outputs are one-cycle pulses in the clock domain given in the tables. ``mismatch`` pulses once for each cycle in which the copies of a protected register differ, and the register bus counts them per unit.
 - While its domain is in reset, a port accepts no transfer and drives no valid.
-- Block RAM and registers power up as zeros, and the all-zero word is a valid codeword, so scrubbing unwritten words reports nothing.
+- Configuration starts every flip-flop at its set or reset value, or at zero where it has neither, and every block RAM word at zero. Yosys keeps an initial value as that configured value. The all-zero word is a valid codeword, so scrubbing unwritten words reports nothing.
+- A register whose value counts before its own reset has acted carries its reset value as an initial value, so a simulation from any power-up state behaves as the configured device. These are the copies of ``tmr_reg_copy``, the reset chains and taps (asserted), the synchronizer stages, the compare flag of ``tmr_reg_tap`` and the queue storage copies. In simulation, the other registers of a domain whose clock first runs after the power-up reset (``tx_clk``, each ``link_clk``) take their reset values only at that clock's first edge, so a never-reset register there takes no event while its domain is in reset.
 
 SECDED
 ------

@@ -308,7 +308,7 @@ Findings of the top-level runs
 
 With the older frame counting, in which ``0x060`` counted the frame ends the stitcher took and ``0x05F`` only the stitcher's drops, the run failed on the core reset alone (four frames never arrived against two drops and one cut).
 
-``xcheck`` fails on the units as they stand. From a random power-up state ``irq_n`` falls 53.8 µs after the power-up reset, where it stays high from the all-zero state. Read back after the run, the random state gave 16 double errors of the stitcher RAMs (counter ``0x04D``) and one voter disagreement of the transmitter (``0x059``). This fits the stitcher's new output FIFO scrub reading words that were never written, and a triplicated transmitter register that no reset sets, whose copies start unequal. Both units must give these registers a reset or an initial value, or the image must rely on the configuration's zeros and say so.
+Runs from random power-up states differed from the all-zero state in the counters, the status words and the error log, mostly not at the pins. The reset chains and taps of ``tx_clk`` and of each ``link_clk`` were not asserted before those clocks first ran, so their first edge counted FIFO read errors and voter disagreements from flags that still held their power-up values. The SRAM domain's report toggle could turn at its first edge, after which the next double-error report looked taken and was not logged. The registers concerned now start at their reset values, and a never-reset register takes no event in reset, as the protection primitives document gives under Conventions. Each link's disagreement toggle was also compared with a copy that the ingest reset cleared, so once one link-side disagreement had been counted, counter ``0x052`` saturated within the ingest reset. The last toggle seen is now never reset.
 
 The four ``power_`` runs fail on the units as they stand, and the all-zero state passes every check in each of them:
 

@@ -316,7 +316,8 @@ Every domain has its own reset, and every port into a domain in reset refuses tr
      - The sample clock stops at once and every link drops lock. The link buffers and the
        event queue flush jointly with the frame writer, and the frame in progress is lost
        on this side without a close event. The held calibration is kept, and a start in
-       the first cycle after the reset is taken.
+       the first cycle after the reset is taken. The last disagreement toggle seen from
+       each ``link_clk`` is not reset, so the reset itself counts no disagreement.
    * - ``ingest_power_rst``
      - Clears the held calibration. Asserted with ``ingest_rst`` at power-up only.
    * - ``sram_rst``

@@ -146,7 +146,7 @@ Error log
 
 The upper 256 words of the store RAM hold the log, filled from entry 0 in arrival order. The count, the full flag and the write strobe are triplicated. An entry is chosen and encoded in one cycle and written in the next, which has no counter write-back, at the address that follows from the count. None is chosen while a host read of the store waits, and no host read is issued in a log write cycle, so a read never meets the write of its own word.
 
-Double errors arrive from three directions. In ``core_clk`` the lowest-numbered source of a cycle is kept in a pending register, and the others of that cycle set its lost bit. Each remote domain holds one report at a time in its ``regbus_remote``, sends it in the status reply and frees it when the core's taken toggle comes back, a few hundred nanoseconds later. A double error that finds the report busy is dropped and sets the lost bit of the next report from that domain. The counters count every double error in any case.
+Double errors arrive from three directions. In ``core_clk`` the lowest-numbered source of a cycle is kept in a pending register, and the others of that cycle set its lost bit. Each remote domain holds one report at a time in its ``regbus_remote``, sends it in the status reply and frees it when the core's taken toggle comes back, a few hundred nanoseconds later. A double error that finds the report busy is dropped and sets the lost bit of the next report from that domain. The counters count every double error in any case. The report toggle and the taken toggles are never reset, so a remote domain takes no report while it is in reset, and the taken toggles do not move while ``core_rst`` is asserted. A report flag left from before a reset then never turns a toggle.
 
 Scrub scheduler
 ---------------

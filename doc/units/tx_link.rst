@@ -127,7 +127,7 @@ Every FIFO word is a (72,64) codeword. The FIFO corrects a single error and pass
 - Singles and doubles found by traffic reads in ``tx_clk`` and by the scrub in ``core_clk`` are counted in ``single_errors`` and ``double_errors``. ``read_double`` pulses for a traffic-read double, and the scrub's own outputs carry the address of its finds for the error log. The address of a traffic-read double is not reported, because the word has been sent by then and the packet number in the flagged header locates it better.
 - A data packet whose words run out is sent with zeros to its end. Only a flush in the middle of a data packet can cause this, as shown below.
 - Every voter disagreement of the unit raises ``mismatch`` for a cycle in ``core_clk``. Disagreements in ``tx_clk`` reach it through a Gray counter.
-- Disagreements in ``tx_clk`` are not counted while that domain is in reset. The compare flags of its never-reset registers (the input copies, the frames accounted and the event register, and the FIFO's own) power up at any value and are valid only from the first ``tx_clk`` edge on. That edge comes after the gearing start-up, before the ``tx_clk`` reset ends. An upset in those registers during a reset of ``tx_clk`` is therefore repaired without a count.
+- Disagreements and FIFO read errors in ``tx_clk`` are not counted while that domain is in reset. ``tx_clk`` first runs after the gearing start-up, and its first edge clears the read error flags, which can hold their power-up value until then in simulation. An upset during a reset of ``tx_clk`` is repaired without a count.
 
 Resets
 ------

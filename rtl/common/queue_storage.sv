@@ -13,8 +13,11 @@ module queue_storage #(
   output logic [W-1:0]             monitor_data
 );
 
-  // Packed so that synthesis keeps flip-flops and never infers a RAM
-  logic [DEPTH-1:0][W-1:0] entry;
+  // Packed so that synthesis keeps flip-flops and never infers a RAM. The copies start
+  // equal from configuration, as the monitor expects.
+  /* verilator lint_off PROCASSINIT */
+  logic [DEPTH-1:0][W-1:0] entry = '0;
+  /* verilator lint_on PROCASSINIT */
 
 `ifdef FAULT_INJECT
   // UPSET HOOK

@@ -8,7 +8,10 @@ module reset_sync_chain #(
   output logic rst_out
 );
 
-  (* async_reg = "true", keep *) logic [STAGES-1:0] stored;
+  // Asserted from configuration, because the power-up request gives no edge.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true", keep *) logic [STAGES-1:0] stored = '1;
+  /* verilator lint_on PROCASSINIT */
 
 `ifdef FAULT_INJECT
   // UPSET HOOK

@@ -9,7 +9,9 @@ module reset_tap_copy #(
   output logic       rst_out
 );
 
-  (* keep *) logic [STAGES-1:0] stored;
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic [STAGES-1:0] stored = '1;   // asserted from configuration
+  /* verilator lint_on PROCASSINIT */
 
   logic              chain_vote;
   logic [STAGES-1:0] shifted;

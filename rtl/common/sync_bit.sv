@@ -10,7 +10,9 @@ module sync_bit #(
   output logic [W-1:0] q
 );
 
-  (* async_reg = "true", keep *) logic [STAGES-1:0][W-1:0] sync_stage;
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true", keep *) logic [STAGES-1:0][W-1:0] sync_stage = {STAGES{RESET_VALUE}};
+  /* verilator lint_on PROCASSINIT */
 
 `ifdef FAULT_INJECT
   // UPSET HOOK

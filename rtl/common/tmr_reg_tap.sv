@@ -9,7 +9,9 @@ module tmr_reg_tap #(
   input  logic [2:0][W-1:0] d,
   output logic [2:0][W-1:0] q,
   output logic [2:0][W-1:0] stored,    // register outputs, no logic after them
-  output logic              mismatch
+  /* verilator lint_off PROCASSINIT */
+  output logic              mismatch = 1'b0   // clear from configuration where rst is tied low
+  /* verilator lint_on PROCASSINIT */
 );
 
   // COPIES

@@ -40,7 +40,6 @@ package link_pkg;
     logic       init_request;
     logic       activity_last;
     logic [2:0] quiet;
-    logic       toggle_last;
     logic [1:0] slot;          // local copies of the group's read slot and calibration
     logic       cal_valid;
     logic [1:0] read_phase;

@@ -56,6 +56,21 @@ module link_rx
   tmr_sync #(.W(1)) activity_sync (.clk(ingest_clk), .d(activity_copies), .q(activity));
   tmr_sync #(.W(1)) toggle_sync   (.clk(ingest_clk), .d(toggle_copies), .q(toggle));
 
+  // LINK-SIDE DISAGREEMENTS
+  // The last toggle seen is never reset, so an ingest reset alone shows no disagreement.
+  logic [2:0] toggle_seen_q;
+  logic       toggle_seen;
+  logic       toggle_seen_mismatch;
+  logic       link_mismatch;
+
+  tmr_reg #(.W(1), .VOTE(1'b0)) toggle_seen_copies (
+    .clk(ingest_clk), .rst(1'b0), .d({3{toggle}}), .q(toggle_seen_q), .mismatch(toggle_seen_mismatch)
+  );
+
+  tmr_vote #(.W(1)) toggle_seen_vote (.a(toggle_seen_q[0]), .b(toggle_seen_q[1]), .c(toggle_seen_q[2]), .y(toggle_seen));
+
+  assign link_mismatch = toggle != toggle_seen;
+
   // CONTROL
   link_ctrl_t       ctrl;              // vote of the three copies
   link_ctrl_t       ctrl_next;
@@ -70,7 +85,6 @@ module link_rx
   logic [3:0]       late_q;
   logic             invalidate;
   logic             deliver;
-  logic             link_mismatch;
 
   assign slot = ctrl.slot;
 
@@ -91,9 +105,9 @@ module link_rx
 
   link_rx_next control_next (
     .current(ctrl), .next_slot, .frame_good(frame_good_q), .frame_data(frame_data_q),
-    .stale(stale_q), .found, .code(shifts), .activity, .toggle,
+    .stale(stale_q), .found, .code(shifts), .activity,
     .group_cal_valid(cal_valid), .group_read_phase(read_phase), .group_window_high(window_high),
-    .sample_running, .next(ctrl_next), .invalidate, .word_locked(deliver), .link_mismatch
+    .sample_running, .next(ctrl_next), .invalidate, .word_locked(deliver)
   );
 
   tmr_reg #(.W(LINK_CTRL_W), .RESET_VALUE(LINK_CTRL_RESET), .VOTE(1'b0)) control (
@@ -244,6 +258,6 @@ module link_rx
   assign deskew       = ctrl.deskew;
   assign deskew_fault = ctrl.lane_fault;
   assign relock_edge  = ctrl.edge_flag;
-  assign mismatch     = ctrl_mismatch || (|counter_mismatch) || link_mismatch;
+  assign mismatch     = ctrl_mismatch || (|counter_mismatch) || toggle_seen_mismatch || link_mismatch;
 
 endmodule

@@ -10,15 +10,13 @@ module link_rx_next
   input  logic [3:0] found,           // every data lane matched one of the three training windows
   input  logic [7:0] code,            // measured shifts of the data lanes
   input  logic       activity,        // synchronized divided link_clk bit
-  input  logic       toggle,          // synchronized link-side disagreement toggle
   input  logic       group_cal_valid,
   input  logic [1:0] group_read_phase,
   input  logic       group_window_high,
   input  logic       sample_running,
   output link_ctrl_t next,
   output logic       invalidate,      // the three words before this one were a bad run
-  output logic       word_locked,     // the word shown is delivered as locked data
-  output logic       link_mismatch
+  output logic       word_locked      // the word shown is delivered as locked data
 );
 
   logic [1:0] slot;
@@ -76,9 +74,7 @@ module link_rx_next
     relock_edge   = 1'b0;
     invalidate    = 1'b0;
     word_locked   = 1'b0;
-    link_mismatch = (toggle != current.toggle_last);
 
-    next.toggle_last   = toggle;
     next.activity_last = activity;
     next.slot          = next_slot;
     next.cal_valid     = group_cal_valid;

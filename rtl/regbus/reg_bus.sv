@@ -718,9 +718,10 @@ module reg_bus
   assign {reply_report_valid[1], reply_report_toggle[1], remote_entry[1]} = {sram_reply_valid[0] && sram_reply_view[0][33],
                                                                              sram_reply_view[0][32:0]};
 
+  // The taken toggles move only outside core_rst, for the same reason as the reports.
   for (genvar copy = 0; copy < 3; copy++) begin : tmr_logic_taken
     for (genvar side = 0; side < 2; side++) begin : side_taken
-      assign taken_d[copy][side] = remote_taken[side] ? reply_report_toggle[side] : taken_q[0][side];
+      assign taken_d[copy][side] = (remote_taken[side] && !core_rst) ? reply_report_toggle[side] : taken_q[0][side];
     end
   end
 

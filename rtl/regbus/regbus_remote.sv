@@ -48,7 +48,9 @@ module regbus_remote
   logic any, more;
   logic valid, lost, freed, load;
 
-  assign any  = |double_valid;
+  // Reports are refused in reset, because the toggle takes no reset and a report
+  // flag may still hold its power-up value at the first edge.
+  assign any  = |double_valid && !rst;
   assign more = (double_valid & (double_valid - 1'b1)) != '0;
 
   assign {valid, lost} = flags_q;

@@ -57,9 +57,9 @@ module tx_status #(
   logic               event_mismatch;
 
   // Bit 14 holds the disagreements of the last cycle, so the Gray counter does not
-  // wait for the OR of every copy compare. It ignores them while tx_clk is in reset,
-  // because the compare flags of the registers that are never reset power up at any
-  // value and only settle on the first tx_clk edge, which comes before the reset ends.
+  // wait for the OR of every copy compare. Disagreements and read errors are ignored
+  // while tx_clk is in reset, because tx_clk first runs after the power-up reset and a
+  // flag may hold its power-up value until that first edge clears it.
   tmr_reg_tap #(.W(EW)) event_state (
     .clk(tx_clk), .rst(1'b0), .d(event_d), .q(event_q), .stored(event_raw), .mismatch(event_mismatch)
   );
@@ -72,8 +72,8 @@ module tx_status #(
     assign {disagreed, mismatch_gray, double_gray, single_gray, toggles} = event_q[copy];
     assign event_d[copy] = {(tx_mismatch || event_mismatch) && !tx_rst,
                             gray_next(mismatch_gray, disagreed),
-                            gray_next(double_gray, read_double),
-                            gray_next(single_gray, read_single),
+                            gray_next(double_gray, read_double && !tx_rst),
+                            gray_next(single_gray, read_single && !tx_rst),
                             toggles ^ events[copy]};
   end
 

@@ -57,8 +57,8 @@ mutant drops_unpaced tx_framer.sv "frame_dropped = state_q[0].word == 8'd3" \
   "frame_dropped = state_q[0].word[1:0] == 2'd3" tx_reset
 mutant empty_frame_unmarked tx_framer.sv "word_e[26:0] == '0 && mask != '0;" \
   "word_e[26:0] == '0 && periods != '0 && mask != '0;" random
-mutant reset_disagreement tx_status.sv "(tx_mismatch || event_mismatch) && !tx_rst" \
-  "tx_mismatch || event_mismatch" training "+verilator+rand+reset+2 +verilator+seed+1"
+mutant reset_read_error tx_status.sv "gray_next(single_gray, read_single && !tx_rst)" \
+  "gray_next(single_gray, read_single)" training "+verilator+rand+reset+2 +verilator+seed+1"
 mutant lane_order ODDRX2F.v "      odd_bit <= captured[1];" "      odd_bit <= captured[2];" random +lanes
 
 # Two copies of one bit upset together, which the voters cannot mask

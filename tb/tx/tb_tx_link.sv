@@ -473,6 +473,8 @@ module tb_tx_link;
     drain(2);
     common_checks(1'b0);
     check_stream(1'b0, 1'b0);
+    if (single_errors != '0 || double_errors != '0)
+      fail($sformatf("FIFO errors counted without an upset: %0d single, %0d double", single_errors, double_errors));
   endtask
 
   // FIFO ERRORS
