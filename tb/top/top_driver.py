@@ -298,7 +298,9 @@ def boundary_tests():
     # Two links: ingest resets taking effect from 4 ns before to 12 ns after the open of
     # the frame that follows a whole one, in steps of 1 ns, held 0.3 to 1.8 us, then a
     # start. The frame before must keep its own last samples or be cut with the reset
-    # flag. The outcome changes within these 16 ns, so the steps are fine.
+    # flag. The outcome changes within these 16 ns, so the steps are fine. In this window
+    # the flush mostly finds the frame's last word still in the link buffers, so only the
+    # last acquisition's two frames are sure to end without the flag.
     script = []
     for index, lead_ns in enumerate(range(4, -13, -1)):
         script += start() + ["open_next 1 200000", f"align 532 {lead_ns}"]
@@ -306,7 +308,7 @@ def boundary_tests():
     script += start() + ["open_next 2 200000"] + stop()
     tests["ingest_reset_tail"] = dict(
         kind="terrain", length=532, mask=0b0011, script=script, periods=1 << 16,
-        exact=8, allow={"cut", "reset", "missing", "drop"}, acquisitions=1,
+        exact=2, allow={"cut", "reset", "missing", "drop"}, acquisitions=1,
         counters={DROP_SRAM: counted}, resets=["ingest_rst"])
     return tests
 
@@ -793,10 +795,16 @@ def check(test, out, full):
         for slot, (writes, top) in sorted(slots.items()):
             if top > limit:
                 failures.append(f"slot {slot}: a write at offset {top}, past the last word {limit} of a frame")
+        # A frame cut by an ingest reset ends at its shortest link, and the words that the
+        # longer links gave before the flush are written with it. The writer takes the
+        # links in turn, so each is at most two words past the shortest.
         total = sum(writes for writes, top in slots.values())
         words = sum(links * frame.periods for frame in decoded)
-        if not cut and not skipped and not any(f.missing for f in decoded) and total != words:
-            failures.append(f"{total} SRAM writes outside the fill, {words} words in the frames received")
+        severed = sum(1 for f in decoded if f.trailer["reset"])
+        if not cut and not skipped and not any(f.missing for f in decoded) \
+                and not words <= total <= words + 2 * (links - 1) * severed:
+            failures.append(f"{total} SRAM writes outside the fill, {words} words in the frames received"
+                            f" and {severed} frames cut by a reset")
         if test.get("slot_end"):
             reached = [slot for slot, (writes, top) in slots.items() if top == limit]
             whole = sum(1 for frame in decoded if frame.periods == length)
