@@ -132,7 +132,7 @@ The specification was reviewed again after it had been written, against the requ
      - A reset of the ingest domain alone at period 1,000 of a frame leaves the writer waiting for 130,072 more words per link, and the next frame open reaches a writer in mid-frame.
      - high
      - Fixed. The writer sees the event queue's flush and cuts the frame in hand then, at the shortest link's count, with ``reset`` set. Open: the slot model has no ingest reset.
-     - ``tb/splitter: ingest_reset`` (one frame cut, every announced frame sent) and ``ingest_reset_backlog``
+     - ``tb/splitter: ingest_reset`` (one frame cut, every announced frame sent) and ``ingest_reset_backlog``; ``tb/top: ingest_restart``
    * - R3-3
      - A core reset clears the slot table in the splitter while the writer finishes a frame into a slot the splitter no longer knows, and a full frame is forgotten without a count.
      - high
@@ -307,7 +307,7 @@ The frame writer's intakes, request entries and two-step event decode were revie
      - After an ingest reset in mid-frame, the receivers may open the next frame while the writer still holds the lost one, and its intakes can take the new frame's first word on each link into the old frame before the open event's decision lowers their flags, five or more cycles after the event is taken.
      - high
      - Fixed. The writer sees the flush on the event queue's open flag, long before the restarted acquisition's first word, and from then on the intakes of the frame in hand take nothing. The same case arises without a new frame when the flush takes words of a frame whose close event the writer has already taken.
-     - ``tb/splitter: ingest_reset_backlog``
+     - ``tb/splitter: ingest_reset_backlog``; ``tb/top: ingest_restart``, ``ingest_reset_tail``
    * - R5-3
      - The intake flags follow a count load two cycles late, while the text forbids a take only in the cycle after the load, and it does not say when the intakes restart after a trim or an ingest cut.
      - medium
@@ -392,4 +392,4 @@ These came from running the checks on the design, not from reading the plan.
      - A frame discarded right after another frame was ended in its set-up cycle, from the previous frame's ``closing`` and ``all_reached``, before it took a word. Its words stayed in the link buffers for the next frame, until a buffer filled and no frame opened again. It took two discards in a row after a fill, or one after a frame written whole before a core reset.
      - high
      - The writer ends no frame in its set-up cycle.
-     - ``tb/splitter: core_down_discards``
+     - ``tb/splitter: core_down_discards``; ``tb/top: refused_fill``, ``refused_sram_reset``, ``fill_end_open``, ``core_reset_open``

@@ -257,6 +257,10 @@ Unit testbenches
      - CI
      - the pin plan and the LPF against the Trellis database, and 26 broken variants
      - DR-10
+   * - ``tests/flow``
+     - CI
+     - the crossing check on a one-net design: a delay within the shorter of the source and destination periods passes with a message that names that limit, and one that fits only the destination period fails
+     - bound B1
    * - ``tb/common``
      - CI
      - SECDED on 277,818 vectors, upsets in every triplicated primitive, the dual-clock queues with resets of either side, the RAM wrappers and their scrub, three copies after synthesis
@@ -297,30 +301,6 @@ Unit testbenches
      - ``make model``, outside CI
      - the frame slot, dispatch and scrub protocols
      - DR-6
-
-Findings of the top-level runs
-------------------------------
-
-``resets_b`` failed on the two unit faults below, not on the check. Both are fixed: the splitter counts the frames it held at a core reset on a pulse of its own, which the top level merges into counter ``0x05E``, and the stitcher counts a flushed frame only when none of its words reached the transmitter. The run now passes, with counter ``0x05D`` at 0, ``0x05E`` at 2 and ``0x05F`` at 1.
-
-- ``resets_b``, core reset. Frames 0 to 7 opened. The core reset at 215.5 µs came 0.4 µs after the stitcher had taken the end of frame 2, whose tail was still in the transmitter FIFO, so frame 2 arrived cut. Frame 3 was written whole and listed in the splitter, and frame 4 was in the writer's hands (closed by the stop that the register file reset causes, ``event a000014a``). Only frame 4 was counted on counter ``0x05E``. Frame 3 was counted nowhere in one state of the splitter, and on counter ``0x05D`` (dropped by an SRAM reset, though the run has none) in a later one. The register map defines counter ``0x05E`` as the frames lost to a reset of ``core_clk``, and the clock and reset plan says every frame read or being read is lost and counted. The splitter note lists the uncounted listed frames as a deviation from the plan (review finding R3-3). The fix was in the splitter, which now counts every frame it held at the reset.
-- ``resets_b``, transmitter reset. The reset at 138.7 µs cut frame 0, whose header the stitcher had already written into the transmitter FIFO. The stitcher counted it (``stitcher_drop``) and the transmitter counted its discarded frame sync too (``flush_drop``), so counter ``0x05F`` reads 2 for one frame. The transmitter note says the stitcher must count a frame only when none of its words was taken before the flush, and the stitcher counted the frame in flight in every case. The fix was in the stitcher.
-
-With the older frame counting, in which ``0x060`` counted the frame ends the stitcher took and ``0x05F`` only the stitcher's drops, the run failed on the core reset alone (four frames never arrived against two drops and one cut).
-
-Runs from random power-up states differed from the all-zero state in the counters, the status words and the error log, mostly not at the pins. The reset chains and taps of ``tx_clk`` and of each ``link_clk`` were not asserted before those clocks first ran, so their first edge counted FIFO read errors and voter disagreements from flags that still held their power-up values. The SRAM domain's report toggle could turn at its first edge, after which the next double-error report looked taken and was not logged. The registers concerned now start at their reset values, and a never-reset register takes no event in reset, as the protection primitives document gives under Conventions. Each link's disagreement toggle was also compared with a copy that the ingest reset cleared, so once one link-side disagreement had been counted, counter ``0x052`` saturated within the ingest reset. The last toggle seen is now never reset.
-
-The four ``power_`` runs fail on the units as they stand, and the all-zero state passes every check in each of them:
-
-- From seed 1, counter ``0x059`` (transmitter voters) reads 1 after power-up alone. In ``power_log`` both double errors are counted, but ``LOG_STATUS`` reads 1 and the log holds only the SRAM B entry, without the lost bit.
-- From seed 2, core status ``0x013`` reads 1 and counter ``0x04A`` 1 (a transmitter FIFO single error with no data sent), and ``power_log`` loses the SRAM A entry in the same way.
-- From seed 45, ``0x013`` reads ``0x00010000``, counter ``0x04B`` 1, the log holds ``0x50000000`` and ``IRQ_STATUS`` bit 0 is set after power-up alone. Counter ``0x052`` (link receiver voters) reads 1 once the link clocks have run, and ``0xFFFFFFFF`` after the ingest reset of ``power_resets``, with ``IRQ_STATUS`` bit 5 set.
-
-Earlier findings:
-
-- ``resets_a``, ingest reset. The cut frame 6 looked as if it held samples 1,001 to 1,329 of the scene. It holds its own samples 3,335 to 3,663, but 328 of its 329 periods are saturated on every link, and the checker took the first place in the scene where its first chunk matched. The checker now compares the whole frame at every candidate place and prefers the one after a recorded open event. The frame was also held to abut frame 7, which the ingest reset does not allow. Both were checker faults, and ``resets_a`` passes.
-- ``resets_a``, link reset. A soft reset of link 1 in mid-frame once delivered one wrong word before the filler, with an 8,192-word fill. Period 334 of frame 1 on link 1 held ``0xFFFC`` on all four lanes where the scene has ``0xFFFF``, and filler followed from period 335. The ring wrote entry 0 with lap 0 and zero pairs all through the link reset, and the reader took it when it came to that entry in lap 0. The ring now writes nothing from a link reset until the reader's next pointer reset, and the unit test ``ring_resets`` resets every link at every ring position in both laps.
-- ``resets_b``, mass memory model. After a reset of the transmitter the model did not always find the word boundary again, because its search restarts from an event control on its lost lock count, which did not fire under Verilator in one of two runs. The testbench polls that count on the model's clock and restarts the search itself.
 
 What is not covered
 -------------------

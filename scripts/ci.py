@@ -17,6 +17,7 @@ LOGS = os.path.join(ROOT, "build", "ci")
 STAGES = [
     ("model-tests", "python3 -m pytest -q tests/model", 900),
     ("pin-plan", "python3 scripts/pinplan.py check && python3 -m pytest -q tests/pins", 300),
+    ("flow-checks", "python3 -m pytest -q tests/flow", 300),
     ("common-primitives", "make -C tb/common test", 1800),
     ("link-receiver", "make -C tb/link test", 1800),
     ("sram-controller", "make -C tb/sram test", 1800),
