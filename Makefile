@@ -146,7 +146,7 @@ REPORT := $(BUILD)/report
 reports:
 	mkdir -p $(REPORT)
 	status=0; \
-	$(MAKE) --no-print-directory $(SYNTH)/tmr_netlist.txt > $(REPORT)/tmr_netlist.txt 2>&1 || status=1; \
+	{ $(MAKE) --no-print-directory $(SYNTH)/tmr_netlist.txt && cat $(SYNTH)/tmr_netlist.txt; } > $(REPORT)/tmr_netlist.txt 2>&1 || status=1; \
 	$(MAKE) --no-print-directory $(BUILD)/pcu_top.bit > $(REPORT)/pack.txt 2>&1 || status=1; \
 	$(PYTHON) $(ROOT)/scripts/check_tmr_placement.py $(PNR)/seed$(SEED)/routed.json > $(REPORT)/tmr_placement.txt 2>&1 || status=1; \
 	$(PYTHON) $(ROOT)/scripts/flow/check_cdc.py $(PNR)/seed$(SEED)/routed.json $(PNR)/seed$(SEED)/routed.sdf \
