@@ -52,7 +52,7 @@ Met:
 - The bit-exact model decodes every generated scene class at full 4 MB frames with a matching CRC, and its 481 tests pass. Compression ratios range from 1.54 (terrain) to 3.73 (saturated), and random data goes raw (`runs/model/compression.rst`).
 - The Murphi models of the three protocols pass, and all 18 broken variants are caught (`runs/murphi/README.md`).
 - Every unit is built at full size and passes its own testbench, with planted faults that each testbench must catch, and with upset injection in every class of protected register and RAM word except the SRAM controller's registers (known issue 11).
-- The whole chain runs end to end at full width in the top-level testbench on the real pins: four links with lane skew, phase drift, stops and restarts, dropouts and framing errors, two SRAM models, six engines, the mass memory with flow control and the SPI host. The captured stream decodes bit-exact with the model, CRC included, in all 20 stream runs of the CI set, among them every domain reset alone, the review findings DR-1, DR-5 and DR-8, refused and discarded frames around the SRAM fill and resets, core and ingest resets at frame starts, link resets at every ring position, zero-period frames, and link status clears against framing errors and lock losses (`runs/top/record.rst`). Four power-up sequences run from the all-zero state and from three random power-up states give the register values of the register map and identical register reads and outputs at every reference clock edge (CI runs `power_idle`, `power_start`, `power_log` and `power_resets`), and `make -C tb/top xcheck` passes. The image does not rely on the configuration's zeros: every register that decides an outcome has a reset or an initial value equal to it, as the protection primitives document gives under Conventions.
+- The whole chain runs end to end at full width in the top-level testbench on the real pins: four links with lane skew, phase drift, stops and restarts, dropouts and framing errors, two SRAM models, six engines, the mass memory with flow control and the SPI host. The captured stream decodes bit-exact with the model, CRC included, in all 20 stream runs of the CI set, among them every domain reset alone, the review findings DR-1, DR-5 and DR-8, refused and discarded frames around the SRAM fill and resets, core and ingest resets at frame starts, link resets at every ring position, zero-period frames, and link status clears against framing errors and lock losses (`runs/top/record.rst`). Four power-up sequences run from the all-zero state and from three random power-up states give the register values of the register map and identical register reads and outputs at every reference clock edge (CI runs `power_idle`, `power_start`, `power_log` and `power_resets`), and `make -C tb/top xcheck` passes. The registers found to decide an outcome from their power-up value (reset chains and taps, synchronizer stages, compare flags, queue entries) carry their reset value as an initial value, and the toggles and counts of the late clock domains take no event in reset, as the protection primitives document gives under Conventions. Data registers with neither changed no read or output in these runs.
 - CI plants the faults of `tests/cases/mutants/table.tsv` in copies of the design and constraints; all nine active rows are caught (`doc/mutants.rst`).
 - The three copies of all 740 triplicated registers survive synthesis of the whole design (`runs/full/2026-12-23`).
 - Without the floorplan, the design routes on all four seeds. Seed 1 meets `core_clk` (90.6 MHz), `ingest_clk`, `tx_div_clk`, `ref_clk` and three of the four link clocks, every synchronizer first stage is reached within its bound B1 on seeds 1 and 3, and the routed configurations of seeds 1 and 3 pack into bitstreams when `ecppack` is run by hand (`runs/full/2026-12-23`).
