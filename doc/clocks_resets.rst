@@ -350,13 +350,13 @@ The power-up resets clear what must survive every other reset: the held link cal
    * - Domain
      - A reset of this domain alone
    * - ``ingest_clk``
-     - The sample clock stops at once and every link drops lock. The link buffers and the event queue flush jointly with the frame writer, and the frame in progress loses its close event. The writer sees the event queue flush, takes no further word into that frame and cuts it at the shortest link's count with the ``reset`` flag, unless every link already has its words. The held boundary and spacing choice are kept. Acquisition stops, and the next start command restarts it with a new lock.
+     - The sample clock stops at once and every link drops lock. The link buffers and the event queue flush jointly with the frame writer, and the frame in progress loses its close event. The writer sees the event queue flush, takes no further word into that frame and cuts it at the shortest link's count with the ``reset`` flag, unless its close event has been taken and every link already has its words. The held boundary and spacing choice are kept. Acquisition stops, and the next start command restarts it with a new lock.
    * - ``link_clk[l]``
      - Link ``l`` drops lock and relocks after the reset. Inside an open frame it gets filler words until the next frame start.
    * - ``sram_clk``
      - The frame writer, the chunk reader and the SRAM side of every queue are cleared, and the link buffers and the event queue flush jointly. The open frame is cut with the ``reset`` flag. The splitter, once it sees ``sram_up`` low, drops every listed frame and counts each one, and a listed frame with chunks already handed over is sent with those chunks, a missing record for each of the others and the ``reset`` trailer. The SRAM fill runs before scrub restarts or a frame is accepted.
    * - ``core_clk``
-     - The splitter, engines, reorder buffer, stitcher and register bus restart. The slot table and the frame records are lost. The writer discards the frame in its hands and counts it. The frames listed in the splitter are lost and are counted on counter ``0x05E`` once the splitter is up again. The register file returns to its reset values, so acquisition stops and training resumes. The transmitter FIFO flushes jointly.
+     - The splitter, engines, reorder buffer, stitcher and register bus restart. The slot table and the frame records are lost. The writer discards the frame in its hands and counts it. The frames written whole and not yet ended in the splitter are lost and are counted on counter ``0x05E`` once the splitter is up again. The register file returns to its reset values, so acquisition stops and training resumes. The transmitter FIFO flushes jointly.
    * - ``tx_clk``
      - The transmitter FIFO flushes jointly with the stitcher's side, the stitcher drops the frame it is sending with a count, and the transmitter restarts with training packets as the host interface document describes under Reset values.
 

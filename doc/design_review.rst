@@ -334,6 +334,56 @@ The frame writer's intakes, request entries and two-step event decode were revie
      - Open.
      - None
 
+Review of the port fixes
+------------------------
+
+The frame writer's discard and flush handling, the link ring's write hold, the paced drop counts, the status-clear counts, the zero-period frame start and the power-up values were reviewed from the requirements and the changed sections of the specification only. Rows whose fix is marked open are in the README's known issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R6-1
+     - Four links, the ``ingest_rst`` request rising in read slot 3 of a frame's last period, after the last words of every link and before the close event. All four words reach the writer's intakes and the close event is flushed. The text said the frame is not cut when every link has its words, so it would wait for a close event that never comes and hold its slot until the next open event.
+     - medium
+     - Text fixed. The writer cuts such a frame whole with ``reset`` and without the ``stopped`` and ``latency`` flags, and only a frame whose close event was taken and which has every word is left to end normally; the RTL already did this.
+     - None at the top level for read slot 3 (``ingest_reset_tail`` sweeps the reset around the next frame's open). Open.
+   * - R6-2
+     - Link 3 holds a deskew fault, the host clears ``IRQ_STATUS`` bit 4 and masks link 3. A later deskew fault of link 1 raises no interrupt, because the interrupt takes rising edges of the OR of all deskew faults, which ``ACQ_COMMAND`` bit 2 does not clear, and each core reset raises bit 4 again for link 3's old fault.
+     - medium
+     - Open. An edge per link's fault bit, ORed after the edge detection, or a sticky copy for the interrupt that bit 2 clears.
+     - None
+   * - R6-3
+     - Link reset request rising inside the setup or hold window of a ``link_clk`` edge, with the write pointer at 6 in lap 0 and spacing 5. The asynchronous reset moves the write enable, address and lap of the distributed RAM in the edge that samples them, so one entry the reader still takes as data can be written with lap 0 and wrong bits.
+     - low
+     - Open. Stop the ring's writes synchronously from the ``link_clk`` chain end and let only the pointer reset request move the pointer and lap. ``ring_resets`` runs in simulation and cannot show it.
+     - None
+   * - R6-4
+     - One upset in a ring copy turns the ring's disagreement toggle and is counted. A later link reset clears the toggle, and ``link_rx`` counts a second disagreement that did not happen.
+     - low
+     - Open. Keep the ring's toggle through a link reset, as the ingest side's last-seen toggle is kept.
+     - None
+   * - R6-5
+     - Frames of 512 periods, a core reset held 100 ms, so 3,906 frame numbers form a gap. The splitter counts the gap out at one frame in 16 cycles (694 µs), and a second core reset 300 µs after the splitter is up loses about 2,220 counts. Counter ``0x05D`` does not say so.
+     - low
+     - Open. Keep the gap count through a core reset, clearing it only at the power-up reset, or state the loss in the counter's row.
+     - None
+   * - R6-6
+     - A core reset while the writer holds a frame. The clock and reset plan said the frames listed in the splitter are counted on ``0x05E``, which read literally counts the writer's frame twice, once by the writer and once as listed.
+     - low
+     - Text fixed: the plan now counts the frames written whole and not yet ended, as the host interface and the splitter note do.
+     - ``tb/splitter: core_reset``
+   * - R6-7
+     - A link's 16-bit framing-error or lock-loss status count at ``0xFFFF`` takes one more event and wraps to 0. The top level forms counter pulses from a change of the count to a nonzero value, so counters ``0x061`` to ``0x068`` miss one event per wrap.
+     - low
+     - Open. Saturate the status counts, or also pulse on a change to zero without a clear.
+     - None
+
 Findings from verification and implementation
 ---------------------------------------------
 

@@ -327,9 +327,11 @@ Drops, pauses and errors
   the queue's ``ev_open`` flag. From then on the intakes of that frame take no word,
   because the next word of a link may be the first of the restarted acquisition. An open
   event held in the writer's intake at the flush is dropped with the queue, and a close
-  or gap event held there is still acted on. Unless every link of the frame has its words
-  by then, the frame is cut at the last period every link has written, the shortest
-  link's count, and it ends with the ``reset`` flag. The completion flags lag by two
+  or gap event held there is still acted on. Unless the frame's close event has been
+  taken and every link has its words by then, the frame is cut at the last period every
+  link has written, the shortest link's count, and it ends with the ``reset`` flag. A
+  frame that has every word but lost its close event is cut whole in this way, without
+  the ``stopped`` and ``latency`` flags that the close event would have carried. The completion flags lag by two
   cycles, so a frame whose last words were taken just before the flush can be cut whole,
   with the flag. The shortest link is looked for once no intake holds a word, eight steps
   a link. A word an intake took before the flush
