@@ -56,7 +56,7 @@ Outcome
 - The read fetch starts after the 16th edge and its data is taken at the 24th. Eight SCK periods cover the longest fetch, a status word of another clock domain.
 - A write takes effect when the target sees the 64th edge, and only if both checks pass. Until then nothing is changed. A clear of counters or of the log acts one ``core_clk`` cycle later.
 - A transaction that ends before its 64th edge changes nothing.
-- A CS pulse with no rising SCK edge is not a transaction and leaves status bit 1 as it was.
+- A CS pulse with no rising SCK edge that stays low for 11.1 ns (one ``core_clk`` period) or more is a transaction that ended before its 64th edge, and sets status bit 1. A shorter one may be missed.
 
 .. list-table:: Status byte
    :header-rows: 1
@@ -323,7 +323,7 @@ The three link flags are sticky in the link group until ``ACQ_COMMAND`` bit 2 cl
 Counters
 --------
 
-Every counter is 32 bits and stops at ``0xFFFFFFFF``. A counter reads the events up to about 70 ``core_clk`` cycles before its fetch. It counts exactly while it takes at most six events in any 64 consecutive ``core_clk`` cycles (0.71 µs). A seventh in that window sets it to ``0xFFFFFFFF`` as if it had overflowed, so a saturated counter means either more than 2^32 − 1 events or a burst faster than the counter can follow. In both cases the saturation interrupt source is set.
+Every counter is 32 bits and stops at ``0xFFFFFFFF``. A counter reads the events up to about 70 ``core_clk`` cycles before its fetch. It counts exactly while it takes at most six events in any 64 consecutive ``core_clk`` cycles (0.71 µs). Seven or more events between two visits of its slot in the 64-cycle scan set it to ``0xFFFFFFFF`` as if it had overflowed, so seven events within 64 cycles may be counted or saturate it. A saturated counter means either more than 2^32 − 1 events or a burst faster than the counter can follow. In both cases the saturation interrupt source is set.
 
 Events of one counter that come from several RAMs of one class in the same cycle of ``ingest_clk`` or ``sram_clk`` count as one. Sources in ``core_clk`` that fire in the same cycle are all counted.
 
