@@ -327,7 +327,7 @@ Every counter is 32 bits and stops at ``0xFFFFFFFF``. A counter reads the events
 
 Events of one counter that come from several RAMs of one class in the same cycle of ``ingest_clk`` or ``sram_clk`` count as one. Sources in ``core_clk`` that fire in the same cycle are all counted.
 
-Frames found lost in a group are counted out at a pace that the counter follows, so a large group never saturates it. The frames of a gap in frame numbers (``0x05D``) and those held in the splitter at a core reset (``0x05E``) arrive at one every 16 ``core_clk`` cycles, and the frame starts discarded by a transmitter flush (``0x05F``) at one a packet (0.92 µs). A counter read while such a group is being counted out is short of its final value.
+Frames found lost in a group are counted out at a pace that the counter follows, so a large group never saturates it. The frames of a gap in frame numbers (``0x05D``) and those held in the splitter at a core reset (``0x05E``) arrive at one every 16 ``core_clk`` cycles, and the frame starts discarded by a transmitter flush (``0x05F``) at one a packet (0.92 µs). A counter read while such a group is being counted out is short of its final value. A core reset during the count-out of ``0x05D`` or ``0x05E`` delays the rest of it but loses none.
 
 .. list-table:: RAM classes (single errors at ``0x040 + 2k``, double errors at ``0x041 + 2k``)
    :header-rows: 1

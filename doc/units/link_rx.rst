@@ -428,7 +428,7 @@ Ports
      - boundary in half steps after sample phase 0, links of the calibration
    * - ``flag_spread``, ``flag_recal``, ``flag_relock``, ``flag_cut``
      - 1 each
-     - sticky until ``status_clear``
+     - sticky until ``status_clear``, and set when their event falls in its cycle
    * - ``cut_count``
      - 16
      - frames cut by a refused transfer, cleared like the counts above

@@ -411,14 +411,15 @@ one pulse every 16 cycles, because a register bus counter counts exactly only up
 events in 64 ``core_clk`` cycles and a gap in frame numbers can be far larger. No pulse is
 sent in a step that adds to the count, which keeps the decrement and the add off one path,
 so a pulse can come a cycle late. The count saturates at 65,535 with the pending pulse still
-in it. A core reset clears what is left of the count.
+in it.
 
-The frames held at a core reset are loaded into a 5-bit count of their own in the scheduler
-state when the splitter comes up, and sent on ``frame_drop_core_held`` at the same pace.
-One 4-bit wait in the scheduler state paces both, and this pulse and the one on
-``frame_drop_sram_reset`` can come in the same cycle. A second core reset before the count
-is empty loses the rest of it, which can only happen within 496 cycles of the splitter
-coming up.
+The frames held at a core reset are added to a 16-bit count of their own when the splitter
+comes up, and sent on ``frame_drop_core_held`` at the same pace. One 4-bit wait paces both,
+and this pulse and the one on ``frame_drop_sram_reset`` can come in the same cycle. The two
+counts and the wait are kept in a triplicated register of their own, which only
+``core_power_rst`` clears and which holds while ``core_rst`` is asserted. A core reset
+therefore only delays the count-out, and frames held at a second core reset are added to
+those still pending from the first.
 
 ``lb_ready`` and ``ev_ready`` leave registers that ``sram_rst`` clears, so they rise in the
 second cycle after the reset ends. An open event waiting in the first cycle is taken then.
@@ -656,8 +657,8 @@ Protected state
      - 26
      - once from one vote
    * - scheduler state (``splitter.control_state``): handshakes, step, ring and pointers,
-       cut point, slot table, buffer frees, counters, flags found a step ahead
-     - 211
+       cut point, slot table, buffer frees, skipped frame count, flags found a step ahead
+     - 186
      - once from one vote
    * - message queue head (``splitter.message_head``) and its load gate
      - 42
@@ -667,6 +668,10 @@ Protected state
      - once from one vote
    * - frames written whole and not ended (``splitter.frame_held``), kept through a core reset
      - 5
+     - once from one vote
+   * - drop counts still to be counted out and their wait (``splitter.drop_counts``), kept
+       through a core reset
+     - 36
      - once from one vote
    * - record latches (``splitter.record_latch``): record in hand, record at the output
      - 128

@@ -99,6 +99,15 @@ module acq_ctrl_next
     event_data   = '0;
     cut_pulse    = 1'b0;
 
+    // STATUS CLEAR
+    // Applied ahead of the events, so an event in the clear's cycle sets its flag.
+    if (status_clear) begin
+      next.flag_spread = 1'b0;
+      next.flag_recal  = 1'b0;
+      next.flag_relock = 1'b0;
+      next.flag_cut    = 1'b0;
+    end
+
     // SAMPLE COUNTER
     next.phase = current.phase + 2'd1;
 
@@ -307,13 +316,6 @@ module acq_ctrl_next
     next.sample_clock = next.running && !next.phase[1];
 
     next.count_cut = cut_pulse;
-
-    if (status_clear) begin
-      next.flag_spread = 1'b0;
-      next.flag_recal  = 1'b0;
-      next.flag_relock = 1'b0;
-      next.flag_cut    = 1'b0;
-    end
   end
 
 endmodule

@@ -57,7 +57,7 @@ module frame_writer_next
 
   always_comb begin
     logic             core_down, decide, free, ready_want, event_ok, active, opening, trim, advance, sever;
-    logic             aged, moving;
+    logic             aged, moving, dropping;
     logic             event_capture, event_take, event_full;
     logic [LINKS-1:0] capture, full;
     logic [3:0]       new_mask;
@@ -96,8 +96,8 @@ module frame_writer_next
     event_capture   = intake_ready[LINKS] && event_valid;
     event_take      = current.take_request || current.take_discard || current.take_gap
                    || current.take_drop || current.take_close;
-    aged            = current.event_full && !event_take
-                   && !(current.flushing && current.event_word[31:30] == EVENT_OPEN);
+    dropping        = current.flushing && current.event_word[31:30] == EVENT_OPEN;
+    aged            = current.event_full && !event_take && !dropping;
     event_full      = event_capture || aged;
     next.event_full = event_full;
     if (intake_ready[LINKS]) next.event_word = event_data;
@@ -143,7 +143,11 @@ module frame_writer_next
     active     = !current.idle;
     free       = !current.message_valid;
     ready_want = current.ready_wait && current.connected;
-    event_ok   = current.event_ok;
+
+    // The check is a cycle old, so it still holds in the cycle the intake drops an open
+    // event at a flush. Deciding on it would take an event that is gone and set the frame
+    // up from the word loaded after it.
+    event_ok   = current.event_ok && !dropping;
 
     next.send_ready   = decide && ready_want && free;
     next.take_request = event_ok && current.is_open && current.idle && current.connected && free

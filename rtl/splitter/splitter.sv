@@ -59,7 +59,8 @@ module splitter
   logic [2:0][31:0] expected_stored;
   logic [31:0]      expected_now, expected_next, expected_hold;
   logic [RECORD_W-1:0] held_now;
-  logic [5:0]       state_mismatch;
+  drops_t           drops_now, drops_next;
+  logic [6:0]       state_mismatch;
   logic             message_valid;
   logic [MESSAGE_W-1:0] message_data;
   logic             pop, push, answer_command, start, order_valid, accepted, denied, lost, held_lost;
@@ -71,12 +72,13 @@ module splitter
   logic [63:0]      record_vote, output_vote;
 
   splitter_next next_state (
-    .current(view), .expected_now, .held(held_now), .record(record_vote), .output_record(output_vote),
+    .current(view), .expected_now, .held(held_now), .drops(drops_now), .record(record_vote),
+    .output_record(output_vote),
     .read_valid, .read_word(read_code[63:0]),
     .message_valid, .message(message_data), .command_ready,
     .start_ready, .buf_free, .buf_free_id, .free_valid, .order_ready(oq_ready),
     .sram_up, .sram_ack,
-    .next(state_next), .expected_next, .message_pop(pop),
+    .next(state_next), .drops_next, .expected_next, .message_pop(pop),
     .command_push(push), .command_answer(answer_command),
     .start_valid(start), .order_valid, .order_kind,
     .accepted, .denied, .lost_pulse(lost), .held_pulse(held_lost)
@@ -159,6 +161,23 @@ module splitter
 
   tmr_vote #(.W(RECORD_W)) held_vote (
     .a(held_stored[0]), .b(held_stored[1]), .c(held_stored[2]), .y(held_now)
+  );
+
+  // DROP COUNTS
+  // The frames still to be counted out are kept through a core reset, like the frames
+  // held, and the count-out waits while the domain is in reset.
+  logic [2:0][$bits(drops_t)-1:0] drops_stored;
+  drops_t                         drops_hold;
+
+  assign drops_hold = core_rst ? drops_now : drops_next;
+
+  tmr_state_reg #(.W($bits(drops_t))) drop_counts (
+    .clk(core_clk), .rst(core_power_rst), .d(drops_hold), .q(drops_stored),
+    .mismatch(state_mismatch[6])
+  );
+
+  tmr_vote #(.W($bits(drops_t))) drops_vote (
+    .a(drops_stored[0]), .b(drops_stored[1]), .c(drops_stored[2]), .y(drops_now)
   );
 
   // FRAME RECORD RAM

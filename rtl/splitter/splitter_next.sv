@@ -5,6 +5,7 @@ module splitter_next
   input  splitter_t              current,
   input  logic [31:0]            expected_now,    // number of the next frame start
   input  logic [RECORD_W-1:0]    held,            // frames written whole and lost to the last core reset
+  input  drops_t                 drops,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]            record,          // this copy's read latch
   input  logic [63:0]            output_record,   // this copy's output latch
@@ -31,6 +32,7 @@ module splitter_next
   input  logic                   sram_ack,
 
   output splitter_t              next,
+  output drops_t                 drops_next,
   output logic [31:0]            expected_next,
   output logic                   message_pop,
   output logic                   command_push,
@@ -75,7 +77,8 @@ module splitter_next
     logic                record_empty, output_empty;
     logic [15:0]         lost_base, dropped;
     logic [31:0]         difference;
-    logic [16:0]         total;
+    logic [16:0]         total, held_total;
+    logic                held_arrived;
     logic [2:0]          chosen;
     logic                frame_cut, fill_ahead, chunk_real, output_last, load_ready, read_step, adding;
     logic [11:0]         output_position, fill_position, cut_position;
@@ -85,6 +88,8 @@ module splitter_next
     logic [4:0]          step_next;
 
     next             = current;
+    drops_next       = drops;
+    held_arrived     = 1'b0;
     expected_next    = expected_now;
     message_pop      = 1'b0;
     command_push     = 1'b0;
@@ -99,6 +104,7 @@ module splitter_next
 
     back               = '0;
     total              = '0;
+    held_total         = '0;
     dropped            = '0;
     survivor           = current.fill_record;
     record_links       = link_count(record[11:8]);
@@ -123,20 +129,20 @@ module splitter_next
     // is counted out in a step that adds to the count, which keeps the decrement and the
     // add off one path. The pulses only come a cycle later.
     adding    = current.step == STEP_TALLY || current.step == STEP_DROP;
-    lost_base = current.lost;
-    if (current.lost != 16'd0 && !adding && current.drop_wait == 4'd0) begin
+    lost_base = drops.lost;
+    if (drops.lost != 16'd0 && !adding && drops.drop_wait == 4'd0) begin
       lost_pulse = 1'b1;
-      lost_base  = current.lost - 16'd1;
+      lost_base  = drops.lost - 16'd1;
     end
-    next.lost = lost_base;
+    drops_next.lost = lost_base;
 
-    if (current.held_left != '0 && current.drop_wait == 4'd0) begin
-      held_pulse     = 1'b1;
-      next.held_left = current.held_left - RECORD_W'(1);
+    if (drops.held_left != 16'd0 && drops.drop_wait == 4'd0) begin
+      held_pulse           = 1'b1;
+      drops_next.held_left = drops.held_left - 16'd1;
     end
 
-    if (lost_pulse || held_pulse)      next.drop_wait = 4'd15;
-    else if (current.drop_wait != 4'd0) next.drop_wait = current.drop_wait - 4'd1;
+    if (lost_pulse || held_pulse)    drops_next.drop_wait = 4'd15;
+    else if (drops.drop_wait != 4'd0) drops_next.drop_wait = drops.drop_wait - 4'd1;
 
     // The gap before a request is taken from the registered queue head in the grant step
     // and saturated in the next, which keeps the subtraction and the saturation apart.
@@ -219,8 +225,8 @@ module splitter_next
           // has dropped its frames.
           if (message_valid) step_next = STEP_DISCARD;
           if (current.sram_ack) begin
-            next.up        = 1'b1;
-            next.held_left = held;
+            next.up      = 1'b1;
+            held_arrived = 1'b1;
           end
         end else if (current.sram_seen && !current.sram_up && !current.cut) begin
           step_next = STEP_REWIND;
@@ -286,8 +292,8 @@ module splitter_next
       end
 
       STEP_TALLY: begin
-        total     = {1'b0, current.lost} + {1'b0, current.skipped};
-        next.lost = total[16] ? 16'hFFFF : total[15:0];
+        total           = {1'b0, drops.lost} + {1'b0, current.skipped};
+        drops_next.lost = total[16] ? 16'hFFFF : total[15:0];
         if (chosen[2]) begin
           denied      = 1'b1;
           message_pop = 1'b1;
@@ -468,8 +474,8 @@ module splitter_next
         next.dispatch_block  = '0;
         next.dispatch_rank   = '0;
         next.dispatch_chunk  = '0;
-        total                = {1'b0, current.lost} + {1'b0, dropped};
-        next.lost            = total[16] ? 16'hFFFF : total[15:0];
+        total                = {1'b0, drops.lost} + {1'b0, dropped};
+        drops_next.lost      = total[16] ? 16'hFFFF : total[15:0];
         next.listed          = '0;
         next.reads           = '0;
         next.sram_seen       = 1'b0;
@@ -479,6 +485,12 @@ module splitter_next
 
       default: step_next = STEP_IDLE;
     endcase
+
+    // Frames held at this core reset join those left from an earlier one.
+    if (held_arrived) begin
+      held_total           = {1'b0, drops_next.held_left} + 17'(held);
+      drops_next.held_left = held_total[16] ? 16'hFFFF : held_total[15:0];
+    end
 
     next.step       = step_next;
     next.write_kind = {step_next == STEP_CLOSE_WRITE, step_next == STEP_GAP_WRITE, step_next == STEP_OPEN_B,

@@ -326,10 +326,14 @@ package splitter_pkg;
     logic [3:0][1:0]     order;           // their slots, oldest in entry 0
     logic [15:0]         skipped;         // frame numbers missing before the last request
     logic                skip_over;       // more than 65,535 of them
-    logic [15:0]         lost;            // frames dropped by an SRAM reset, to be counted
-    logic [RECORD_W-1:0] held_left;       // frames lost with the records at the last core reset, to be counted
-    logic [3:0]          drop_wait;       // cycles until the next drop count pulse
   } splitter_t;
+
+  // Drop counts still to be counted out, kept through a core reset
+  typedef struct packed {
+    logic [15:0] lost;                    // frames dropped by an SRAM reset
+    logic [15:0] held_left;               // frames lost with the records at core resets
+    logic [3:0]  drop_wait;               // cycles until the next pulse
+  } drops_t;
 
   localparam splitter_t SPLITTER_RESET = '{ack: 1'b1, buffer_free: '1, default: '0};
 

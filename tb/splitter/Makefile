@@ -81,8 +81,8 @@ span: $(BUILD)/span/Vtb_writer_span
 MUTANT := $(BUILD)/mutant
 comma  := ,
 RANK_EDIT := "s/10'(rank_of(new_mask, 2'(index)))/10'(index)/"
-HELD_EDIT := "s/next.held_left = held;/;/"
-HELD_ROUTE_EDIT := "s/next.held_left = held;/next.lost = current.lost + 16'(held);/"
+HELD_EDIT := "s/if (held_arrived) begin/if (1'b0) begin/"
+HELD_ROUTE_EDIT := "s/{1'b0, drops_next.held_left} + 17'(held)/{1'b0, drops_next.lost} + 17'(held)/;s/drops_next.held_left = held_total/drops_next.lost = held_total/"
 EXPECTED_EDIT := "s/.rst(core_power_rst), .d(expected_hold)/.rst(core_rst), .d(expected_hold)/"
 
 define mutant
