@@ -298,6 +298,14 @@ Errors and flags
      - frame cut at its last whole period, close event with ``reset``, ``flag_cut`` and
        ``cut_count``
 
+The four flags are sticky until ``status_clear`` and cross to ``core_clk`` as levels, whose
+rising edges set the interrupt. Each level therefore lasts at least two ``ingest_clk``
+cycles, longer than two ``core_clk`` periods. A clear that comes in the cycle after a flag
+rose acts a cycle later. Events in a clear's cycle and in the cycle after it are held and
+set their flags once the flags have been low for two cycles, so each of them gives a
+rising edge. A clear in the cycle after a cut can leave ``flag_cut`` clear while
+``cut_count`` counts the cut after its restart.
+
 Resets
 ------
 
@@ -428,7 +436,7 @@ Ports
      - boundary in half steps after sample phase 0, links of the calibration
    * - ``flag_spread``, ``flag_recal``, ``flag_relock``, ``flag_cut``
      - 1 each
-     - sticky until ``status_clear``, and set when their event falls in its cycle
+     - sticky until ``status_clear``, each level held for two cycles (see below)
    * - ``cut_count``
      - 16
      - frames cut by a refused transfer, cleared like the counts above

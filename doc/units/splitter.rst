@@ -417,7 +417,10 @@ The frames held at a core reset are added to a 16-bit count of their own when th
 comes up, and sent on ``frame_drop_core_held`` at the same pace. One 4-bit wait paces both,
 and this pulse and the one on ``frame_drop_sram_reset`` can come in the same cycle. The two
 counts and the wait are kept in a triplicated register of their own, which only
-``core_power_rst`` clears and which holds while ``core_rst`` is asserted. A core reset
+``core_power_rst`` clears and which holds while ``core_rst`` is asserted. The two pulse
+registers are cleared only by ``core_power_rst`` as well, and no pulse is formed while
+``core_rst`` is asserted, so a pulse registered as the reset asserts still reaches its
+crossing. The count of frames held is emptied in the cycle it is added. A core reset
 therefore only delays the count-out, and frames held at a second core reset are added to
 those still pending from the first.
 
@@ -618,7 +621,7 @@ specification's unit table. What remains is mostly the price of the protection a
 two queues:
 
 - The voters and the disagreement monitors cost about two LUTs for every protected bit, and
-  the unit holds 1,238 bits of its own outside the queues, so about 2,500 LUTs.
+  the unit holds 1,255 bits of its own outside the queues, so about 2,500 LUTs.
 - The two queues take 1,371 LUTs, most of it three storage copies with their read
   multiplexers and monitors.
 - The three next-state cones took about 1,900 LUTs before the intakes (writer 782, reader
@@ -658,7 +661,7 @@ Protected state
      - once from one vote
    * - scheduler state (``splitter.control_state``): handshakes, step, ring and pointers,
        cut point, slot table, buffer frees, skipped frame count, flags found a step ahead
-     - 186
+     - 190
      - once from one vote
    * - message queue head (``splitter.message_head``) and its load gate
      - 42

@@ -43,6 +43,8 @@ module acq_ctrl_next
   logic        cut_pulse;
   logic        opening;
   logic [3:0]  refused;
+  logic [3:0]  raised, flags, flags_next;
+  logic        clearing;
 
   assign slot    = current.slot;
   assign tick    = (current.phase == 2'd3);
@@ -99,14 +101,12 @@ module acq_ctrl_next
     event_data   = '0;
     cut_pulse    = 1'b0;
 
-    // STATUS CLEAR
-    // Applied ahead of the events, so an event in the clear's cycle sets its flag.
-    if (status_clear) begin
-      next.flag_spread = 1'b0;
-      next.flag_recal  = 1'b0;
-      next.flag_relock = 1'b0;
-      next.flag_cut    = 1'b0;
-    end
+    // The events below mark their flags raised in this cycle. The sticky flags are
+    // formed from them at the end.
+    next.flag_spread = 1'b0;
+    next.flag_recal  = 1'b0;
+    next.flag_relock = 1'b0;
+    next.flag_cut    = 1'b0;
 
     // SAMPLE COUNTER
     next.phase = current.phase + 2'd1;
@@ -316,6 +316,30 @@ module acq_ctrl_next
     next.sample_clock = next.running && !next.phase[1];
 
     next.count_cut = cut_pulse;
+
+    // STICKY FLAGS
+    // The flags cross to core_clk as levels, and the interrupt takes their rising edges,
+    // so every level is held for two ingest_clk cycles, longer than two core_clk periods.
+    // A clear in the cycle after a rise waits a cycle. Events in a clear's cycle and in
+    // the cycle after it set their flags once the flags have been low for two cycles, so
+    // every event either rises its flag after the clear or finds it set.
+    raised   = {next.flag_spread, next.flag_recal, next.flag_relock, next.flag_cut};
+    flags    = {current.flag_spread, current.flag_recal, current.flag_relock, current.flag_cut};
+    clearing = (status_clear || current.clear_wait) && !current.flag_rose;
+    next.clear_wait = (status_clear || current.clear_wait) && !clearing;
+    if (clearing) begin
+      flags_next        = 4'h0;
+      next.flag_pending = raised;
+    end else if (current.flag_quiet) begin
+      flags_next        = flags;
+      next.flag_pending = current.flag_pending | raised;
+    end else begin
+      flags_next        = flags | current.flag_pending | raised;
+      next.flag_pending = 4'h0;
+    end
+    next.flag_quiet = clearing;
+    next.flag_rose  = (flags_next & ~flags) != 4'h0;
+    {next.flag_spread, next.flag_recal, next.flag_relock, next.flag_cut} = flags_next;
   end
 
 endmodule

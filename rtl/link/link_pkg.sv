@@ -121,6 +121,10 @@ package link_pkg;
     logic        flag_recal;
     logic        flag_relock;
     logic        flag_cut;
+    logic [3:0]  flag_pending;   // events held while the flags are low after a clear
+    logic        flag_quiet;     // a clear took the flags low at this edge
+    logic        flag_rose;      // a flag rose at this edge
+    logic        clear_wait;     // a clear waits for a risen flag's second cycle
     logic [3:0]  cal_aligned;    // calibration pipeline, the links' flags and phases
     logic [11:0] cal_arrival;
     logic [3:0]  cal_links;      // first stage

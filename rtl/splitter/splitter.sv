@@ -151,7 +151,11 @@ module splitter
   logic [2:0][RECORD_W-1:0] held_stored;
   logic [RECORD_W-1:0]      held_next;
 
-  assign held_next = (core_rst || !view.up) ? held_now
+  // The count is emptied as the splitter comes up and adds it to the drop counts, so a
+  // core reset right after that does not count the same frames again.
+  assign held_next = core_rst                    ? held_now
+                   : (!view.up && state_next.up) ? '0
+                   : !view.up                    ? held_now
                    : view.closed - view.out_record - RECORD_W'(view.cut);
 
   tmr_state_reg #(.W(RECORD_W)) frame_held (
@@ -359,8 +363,6 @@ module splitter
       err_addr              <= '0;
       frame_accepted        <= 1'b0;
       frame_drop_slot       <= 1'b0;
-      frame_drop_sram_reset <= 1'b0;
-      frame_drop_core_held  <= 1'b0;
       mismatch              <= 1'b0;
     end else begin
       frame_accepted        <= accepted;
@@ -368,9 +370,18 @@ module splitter
       err_single            <= found_single;
       err_double            <= found_double;
       err_addr              <= found_addr;
-      frame_drop_sram_reset <= lost;
-      frame_drop_core_held  <= held_lost;
       mismatch              <= |state_mismatch || ram_mismatch;
     end
+
+  // The drop pulses follow the drop counts, which a core reset holds. A pulse already
+  // registered when the reset asserts still reaches its crossing, and none is formed
+  // while the reset lasts.
+  logic [1:0] drop_pulses;
+
+  assign drop_pulses = core_rst ? 2'b00 : {lost, held_lost};
+
+  always_ff @(posedge core_clk or posedge core_power_rst)
+    if (core_power_rst) {frame_drop_sram_reset, frame_drop_core_held} <= 2'b00;
+    else                {frame_drop_sram_reset, frame_drop_core_held} <= drop_pulses;
 
 endmodule
