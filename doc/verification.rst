@@ -121,10 +121,16 @@ The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` 
      - as ``clear_framing`` with four bad words in a row each time, so that each group drops lock, while another link keeps its data
      - counters ``0x061`` to ``0x064`` equal to the lock losses (28 a link) and ``0x065`` to ``0x068`` to the bad words (112 a link), and on every link a clear in the ingest cycle of a lock loss
      - status clear and counters
+   * - ``clear_recal``
+     - terrain scene, front-ends that send 10 µs after the sample clock returns, 31 starts with the link masks ``0x7`` and ``0xF`` in turn, each after a stop with a status clear and a clear of ``IRQ_STATUS``, and after each start a link status clear aimed from 30 ns before to 30 ns after the recalibration's ingest cycle, in 2 ns steps
+     - ``IRQ_STATUS`` bit 2 set after every start, the recalibration flag (``0x020`` bit 13) set wherever the clear reached the link group in the recalibration's cycle or before it, and at least one clear in that cycle
+     - link flags and interrupt
 
 ``core_reset_open``, ``ingest_restart`` and ``ingest_reset_tail`` place a host write with the ``align`` command, which starts it so that its 64th SCK edge falls a given time before a sample clock edge counted from the last frame open, and ``fill_end_open`` with ``align_fill``, which does the same against the last word of the fill that follows the last SRAM reset. The testbench records each fill end, so the checker knows which frame opens found the SRAM domain down.
 
 The runs from ``link_ring_a`` on place their events against the design's clocks. A register write acts at its 64th SCK edge, 6.36 µs after the transaction starts, so the testbench starts each transaction that far ahead of the moment wanted. The ring position of a link reset is the entry that the write pointer would have written next, with its lap. The reset acts at the ``core_clk`` edge a fixed number of cycles after the 64th edge, which the testbench learns from every reset, and it aims each reset at a position that is still missing from the link's record. Only a reset that finds its link locked since the frame's open counts as one inside a frame. The checker compares every period of every link with the scene, and places the frame by a period that holds data. For the clears, the testbench records each ingest cycle in which a link status clear meets a receiver's count, so the checker can tell that the sweep reached the case.
+
+In ``clear_recal`` the testbench learns two delays: from the restart of the sample clock to the rise of the held calibration, for each link mask, and from the 64th SCK edge of a status clear to the ingest cycle that takes it. It aims each clear from the restart with them. A calibration is recorded in the cycle of the edge that set it and a clear in the cycle of the edge that took it, so equal cycles mean that the two met. The first start with each mask is aimed with the delay of the first calibration after power-up, which comes about 50 ns later, so its clear lands two cycles after the recalibration. The run judges only its reads of ``IRQ_STATUS`` and ``0x020`` against these cycles. Its frames are not decoded, because every start changes the link mask, which the frame checks take as fixed for a run.
 
 The hold in ``dr1_hold`` lets 200 words of every link arrive while the writer cannot write. The writer drains faster than the links fill once the channel is free, so the high-water mark is 200 words plus the few that wait in normal operation. The range 190 to 232 shows that the hold took effect and allows 32 words of pipeline.
 
@@ -210,6 +216,9 @@ The runs cost one core each. On the machine as loaded during our runs (three run
    * - ``clear_lock``
      - 967 µs
      - 50 s
+   * - ``clear_recal``
+     - 1,716 µs
+     - 84 to 97 s
    * - ``power_resets``
      - 4 × 824 µs
      - 87 s
@@ -223,7 +232,7 @@ The runs cost one core each. On the machine as loaded during our runs (three run
      - 4 × 424 µs
      - 43 s
 
-The ``power_`` rows are the sums over their four states and were measured later, in a run of the whole target in which ``stalls`` took 16 s and ``dr5_stop`` 21 s. Together the four add about 3.6 min of one core, and with ``JOBS=3`` that whole target took 2 min 41 s.
+``clear_recal`` was timed alone, with no other run beside it, in three runs. The ``power_`` rows are the sums over their four states and were measured later, in a run of the whole target in which ``stalls`` took 16 s and ``dr5_stop`` 21 s. Together the four add about 3.6 min of one core, and with ``JOBS=3`` that whole target took 2 min 41 s.
 
 With ``JOBS=3`` the whole target took 6 min 29 s, with the build of the simulator, lint and the negative checks, and with ``JOBS=4`` and the longer drain (each run about 40 µs longer) 6 min 18 s. The five DR runs add 345 s of one core to the CI, about 2 min of wall time with four jobs. The times of the five runs from ``link_ring_a`` on come from one later run of the whole target with ``JOBS=3``, which took 3 min 16 s on a less loaded machine.
 

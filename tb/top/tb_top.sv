@@ -829,6 +829,87 @@ module tb_top;
     record($sformatf("timed_clear %0d %0d %0d", link, words, offset_ps));
     reg_write(ADDR_ACQ_COMMAND, 32'h4);
   endtask
+
+  // LINK STATUS CLEAR AGAINST A RECALIBRATION
+  // Status clears, rises of the held calibration and relock edges are recorded with their
+  // ingest cycle. A calibration is given the cycle of the edge that set it and a clear the
+  // cycle of the edge that took it, so equal cycles mean that the two met.
+  longint ingest_cycle   = 0;
+  logic   cal_last       = 1'b0;
+  real    ingest_last    = 0.0;
+  real    sclk_seen      = -1.0;
+  real    sclk_restart   = -1.0;
+  real    clear_edge     = -1.0;
+  real    clear_latency  = 0.0;
+  int     clear_measured = 0;
+  real    recal_delay [int];
+  real    recal_recent   = -1.0;
+
+  always @(posedge fe_sclk[0]) begin
+    if (sclk_seen < 0.0 || $realtime - sclk_seen > 75000.0) sclk_restart = $realtime;
+    sclk_seen = $realtime;
+  end
+
+  always @(posedge dut.ingest_clk) begin
+    if (dut.link_status_clear) begin
+      record($sformatf("clear_cycle %0d", ingest_cycle));
+      if (clear_edge >= 0.0) begin
+        clear_latency = (clear_latency * real'(clear_measured) + $realtime - clear_edge) / real'(clear_measured + 1);
+        clear_measured++;
+        clear_edge = -1.0;
+      end
+    end
+    if (dut.cal_valid && !cal_last) begin
+      record($sformatf("calibrated %0d %0h", ingest_cycle - 1, dut.cal_links));
+      if (sclk_restart >= 0.0) begin
+        recal_delay[int'(dut.cal_links)] = ingest_last - sclk_restart;
+        recal_recent = ingest_last - sclk_restart;
+      end
+    end
+    if (dut.links.relock_edge != '0) record($sformatf("relock_edge %0d %0h", ingest_cycle, dut.links.relock_edge));
+    cal_last     <= dut.cal_valid;
+    ingest_cycle <= ingest_cycle + 1;
+    ingest_last  = $realtime;
+  end
+
+  // ACQ_COMMAND write with the status clear bit. Its delay from the 64th SCK edge to the
+  // ingest cycle that takes the clear is learnt for the timed clears.
+  task automatic command_clear(input logic [31:0] command);
+    if (!command[2]) fail($sformatf("command_clear %0h has no status clear bit", command));
+    clear_edge = $realtime + spi_last_edge_ps();
+    reg_write(ADDR_ACQ_COMMAND, command);
+  endtask
+
+  // Start, then a status clear against the recalibration that a new link mask brings once
+  // the front-ends send again. The clear's 64th SCK edge is placed from the restart of the
+  // sample clock by the learnt delays to a calibration with this mask and to a clear's
+  // ingest cycle, plus `offset_ps`. A mask not seen yet takes the last calibration's delay.
+  int recal_starts = 0;
+
+  task automatic recal_start(input logic [3:0] mask, input longint offset_ps, input longint timeout_ns);
+    real issued, limit, delay, edge_at;
+    issued = $realtime;
+    limit  = $realtime + real'(timeout_ns) * 1000.0;
+    record($sformatf("recal_start %0d %0h %0d", recal_starts, mask, offset_ps));
+    recal_starts++;
+    reg_write(ADDR_ACQ_COMMAND, 32'h1);
+    while (sclk_restart < issued && $realtime < limit) @(posedge dut.ingest_clk);
+    if (sclk_restart < issued) begin
+      fail("the sample clock did not restart after a start");
+      return;
+    end
+    if (recal_delay.exists(int'(mask))) delay = recal_delay[int'(mask)];
+    else                                delay = recal_recent;
+    if (delay < 0.0 || clear_measured == 0) begin
+      fail("no calibration delay or status clear latency learnt before a timed clear");
+      return;
+    end
+    edge_at = sclk_restart + delay - clear_latency + real'(offset_ps);
+    if (edge_at - spi_last_edge_ps() < $realtime) fail("a timed status clear came too late to place");
+    else #(edge_at - spi_last_edge_ps() - $realtime);
+    record($sformatf("recal_clear %0d %0d", recal_starts - 1, longint'(edge_at - sclk_restart)));
+    command_clear(32'h4);
+  endtask
 `endif
 
   // POWER-UP RUNS
@@ -1011,6 +1092,14 @@ module tb_top;
         "clear_at_error": begin
           void'($fscanf(file, "%d %d %d", link, value, first));
           clear_at_error(link, value, longint'(first));
+        end
+        "command_clear": begin
+          void'($fscanf(file, "%h", value));
+          command_clear(value);
+        end
+        "recal_start": begin
+          void'($fscanf(file, "%h %d %d", link, first, second));
+          recal_start(4'(link), longint'(first), longint'(second));
         end
 `endif
         "read": begin

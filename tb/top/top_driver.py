@@ -13,6 +13,7 @@ from pcu_model import crc as crcmod  # noqa: E402
 
 # REGISTERS
 ACQ_CONTROL, FRAME_LENGTH, ACQ_COMMAND, TX_CONTROL, SOFT_RESET, IRQ_ENABLE = 0x001, 0x002, 0x004, 0x005, 0x006, 0x009
+LINK_STATUS = 0x020
 START, STOP = 1, 2
 SOFT_INGEST, SOFT_SRAM, SOFT_TX, SOFT_CORE = 0x1, 0x2, 0x4, 0x100
 
@@ -33,13 +34,13 @@ SKEWS = [[0, 200, -200, 300, 0], [-300, 0, 250, -150, 100], [150, -250, 0, 200, 
 RESTART_NS = 4000
 
 
-def link_lines(drift=None):
+def link_lines(drift=None, restart_ns=RESTART_NS):
     drift = drift or {}
     lines = []
     for link in range(4):
         amplitude, period = drift.get(link, (0, 40000))
         skew = " ".join(str(s) for s in SKEWS[link])
-        lines.append(f"link {link} {PHASES[link]} {skew} {amplitude} {period} {RESTART_NS}")
+        lines.append(f"link {link} {PHASES[link]} {skew} {amplitude} {period} {restart_ns}")
     return lines
 
 
@@ -182,6 +183,22 @@ def test_table(full):
             script=start() + [f"opens 1 {opens}", f"write {ACQ_COMMAND:03x} 4"] + events + ["wait 5000"] + stop(),
             exact=0, allow={"gap"}, gap_frames=(0, 1000), acquisitions=1, counters=counters,
             clear_sweep=words)
+
+    # Link status clears swept against the recalibration of a start with a new link
+    # mask (0x7 and 0xF in turn). The front-ends send 10 us after the sample clock
+    # returns, so the recalibration comes late enough for a clear after the start. The
+    # clear is aimed at the recalibration's ingest cycle and swept from 30 ns before it
+    # to 30 ns after it in 2 ns steps. Every recalibration must set IRQ_STATUS bit 2.
+    script = start() + ["wait 30000"]
+    offsets = range(-30000, 30001, 2000)
+    for index, offset_ps in enumerate(offsets):
+        mask = 0b0111 if index % 2 == 0 else 0b1111
+        script += [f"command_clear {STOP | 4:x}", f"write {ACQ_CONTROL:03x} {mask << 4 | 1:x}",
+                   f"write {IRQ_STATUS:03x} 7f", f"recal_start {mask:x} {offset_ps} 200000", "wait 1000",
+                   f"mark start_{index}", f"read {IRQ_STATUS:03x}", f"read {LINK_STATUS:03x}"]
+    tests["clear_recal"] = dict(
+        kind="terrain", length=length, restart_ns=10000, script=script + stop(), trace_only=True,
+        exact=0, allow=set(), acquisitions=0, counters={}, recal_sweep=len(offsets))
 
     # Short run from power-up for the comparison of random power-up states. It is not
     # part of the CI set.
@@ -366,7 +383,7 @@ def prepare(test, out, full, fill_timeout_ns):
             handle.write("\n".join(f"{int(word):016x}" for word in words))
             handle.write("\n")
     lines = [f"scene {link} {os.path.join(out, f'link{link}.hex')}" for link in range(4)]
-    lines += link_lines(test.get("drift"))
+    lines += link_lines(test.get("drift"), test.get("restart_ns", RESTART_NS))
     lines += test["setup"]
     lines += [f"fill {fill_timeout_ns}"]
     if test.get("configure", True):
@@ -1194,6 +1211,113 @@ def check_clear_sweep(test, timed, failures, notes):
             notes.append(f"link {link}: {met} of its {clears} timed clears met a {name} count in one ingest cycle")
 
 
+def read_recal_run(events_path, reads_path):
+    """Starts of the recalibration sweep, each with its calibrations, relock edges, the
+    ingest cycle that took its timed clear and its reads, in the order recorded."""
+    starts, clear_pending = [], False
+    with open(events_path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if not parts or parts[0] not in ("recal_start", "recal_clear", "clear_cycle", "calibrated",
+                                             "relock_edge"):
+                continue
+            try:
+                if parts[0] == "recal_start":
+                    starts.append(dict(number=int(parts[1]), mask=int(parts[2], 16), offset=int(parts[3]),
+                                       calibrations=[], relocks=[], clear=None, aimed=None, reads={}))
+                elif not starts:
+                    continue
+                elif parts[0] == "recal_clear":
+                    starts[-1]["aimed"] = int(parts[2])
+                    clear_pending = True
+                elif parts[0] == "clear_cycle" and clear_pending:
+                    starts[-1]["clear"] = int(parts[1])
+                    clear_pending = False
+                elif parts[0] == "calibrated":
+                    starts[-1]["calibrations"].append((int(parts[1]), int(parts[2], 16)))
+                elif parts[0] == "relock_edge":
+                    starts[-1]["relocks"].append(int(parts[1]))
+            except (IndexError, ValueError):
+                raise ValueError(f"line {number} of {events_path} is not understood: {line.strip()!r}")
+    label = None
+    by_number = {start["number"]: start for start in starts}
+    with open(reads_path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if len(parts) == 2 and parts[0] == "mark" and parts[1].startswith("start_"):
+                label = int(parts[1][len("start_"):])
+            elif len(parts) == 5 and parts[0] == "read" and label in by_number:
+                by_number[label]["reads"][int(parts[1], 16)] = (int(parts[2], 16), int(parts[3], 16))
+            else:
+                raise ValueError(f"line {number} of {reads_path} is not understood: {line.strip()!r}")
+    return starts
+
+
+def check_recal(test, out):
+    """Every start of the sweep recalibrated, and the recalibration flag raised IRQ_STATUS
+    bit 2 whatever the timed status clear met. A flag whose clear reached the link group in
+    its own cycle or before must still be set."""
+    failures, notes = [], []
+    try:
+        starts = read_recal_run(os.path.join(out, "events.txt"), os.path.join(out, "reads.txt"))
+    except (OSError, ValueError) as error:
+        print(f"FAIL {test['name']}: {error}")
+        print(f"FAIL {test['name']}")
+        return False
+    if len(starts) != test["recal_sweep"]:
+        failures.append(f"{len(starts)} starts recorded, the sweep has {test['recal_sweep']}")
+    timing = {"before": 0, "same": 0, "after": 0}
+    for start in starts:
+        where = f"start {start['number']} (mask {start['mask']:#x}, offset {start['offset'] / 1000:+.1f} ns)"
+        if len(start["calibrations"]) != 1 or start["calibrations"][0][1] != start["mask"]:
+            failures.append(f"{where}: calibrations {start['calibrations']} (cycle, links), expected one of"
+                            f" links {start['mask']:#x}")
+            continue
+        if start["clear"] is None:
+            failures.append(f"{where}: no ingest cycle took the timed status clear")
+            continue
+        missing = [address for address in (IRQ_STATUS, LINK_STATUS) if address not in start["reads"]]
+        if missing:
+            failures.append(f"{where}: no read of {', '.join(f'{a:#05x}' for a in missing)}")
+            continue
+        bad = {address: status for address, (value, status) in start["reads"].items() if status & 0xFE != 0xA0}
+        if bad:
+            failures.append(f"{where}: reads with status {', '.join(f'{a:#05x} {s:02x}' for a, s in bad.items())}")
+            continue
+        calibrated = start["calibrations"][0][0]
+        distance = start["clear"] - calibrated
+        kind = "before" if distance < 0 else "same" if distance == 0 else "after"
+        if not start["relocks"]:
+            timing[kind] += 1
+        cycles = f"{abs(distance)} ingest cycle" + ("s" if abs(distance) > 1 else "")
+        met = (f"the status clear reached the link group {cycles} {kind} the recalibration"
+               if distance else "the status clear reached the link group in the recalibration's ingest cycle")
+        irq = start["reads"][IRQ_STATUS][0]
+        status = start["reads"][LINK_STATUS][0]
+        if not irq >> 2 & 1:
+            failures.append(f"{where}: IRQ_STATUS reads {irq:#04x}, bit 2 (link latency flag) clear after a"
+                            f" recalibration, and {met}")
+        if distance <= 0 and not status >> 13 & 1:
+            failures.append(f"{where}: link status 0x020 reads {status:08x}, recalibration flag (bit 13) clear,"
+                            f" and {met}")
+    relocked = [start["number"] for start in starts if start["relocks"]]
+    if relocked:
+        notes.append(f"starts {relocked} had a relock edge as well, which sets bit 2 alone, and are not counted"
+                     f" below")
+    notes.append(f"timed clears {timing['before']} before, {timing['same']} in and {timing['after']} after the"
+                 f" recalibration's ingest cycle")
+    if not timing["same"]:
+        failures.append("no timed status clear reached the link group in the ingest cycle of a recalibration,"
+                        " so the sweep never reached the case")
+    for note in notes:
+        print("NOTE " + note)
+    for failure in failures:
+        print("FAIL " + failure)
+    print(f"{test['name']}: {len(starts)} starts, {len(failures)} failed checks")
+    print(("PASS " if not failures else "FAIL ") + test["name"])
+    return not failures
+
+
 # POWER-UP STATES
 def compare(paths):
     """The output traces of runs from different power-up states must be equal."""
@@ -1512,13 +1636,16 @@ def main():
         return 0
     if args.command == "list":
         print(" ".join(name for name, test in tests.items()
-                       if (test.get("power") or not test.get("trace_only")) and not test.get("netlist")))
+                       if (test.get("power") or test.get("recal_sweep") or not test.get("trace_only"))
+                       and not test.get("netlist")))
         return 0
     if args.command == "states":
         print(" ".join(f"{name}:{reset}:{seed}" for name, reset, seed in POWER_STATES))
         return 0
     if args.command == "check" and tests.get(args.test, {}).get("power"):
         return 0 if args.out and check_power(tests[args.test], args.out[0]) else 1
+    if args.command == "check" and tests.get(args.test, {}).get("recal_sweep"):
+        return 0 if args.out and check_recal(tests[args.test], args.out[0]) else 1
     if args.test not in tests:
         print(f"unknown test {args.test}, one of {' '.join(tests)}")
         return 2
