@@ -20,7 +20,7 @@ Top-level testbench
 - every chunk equals the scene from the frame's first sample, found by searching the scene, and a chunk flagged ``gap`` holds scene data up to its first filler period and zeros after it,
 - frames arrive in order without repeats, consecutive frames of one acquisition abut in the scene, and every frame number that never arrived is covered by a drop counter or a cut frame. A frame cut by an ingest reset ends its acquisition, because the reset stops the sample clock at once, so it is excused from abutting the next frame when it carries the ``reset`` flag, or has its full length, and an ingest reset was recorded between the two open events,
 - a frame closed by a stop closes within two sample periods of the stop command, and its last sample lies at the same distance from the close for every stopped frame of the run,
-- no frame has more periods than the clamped length, and the raw flags of the chunks are the ones the run asks for,
+- no frame has more periods than the clamped length of its mask, and the raw flags of the chunks are the ones the run asks for,
 - the latency from each frame's open event to its first sample is the same for every frame, across stops, relocks and resets,
 - the mask, class, length and trailer flags are the ones the run allows, and no ECC flag is set,
 - the counters of the register bus are within the run's ranges, no voter disagreement was counted and the double-error interrupt is clear,
@@ -30,6 +30,7 @@ Top-level testbench
 - the high-water mark of each link buffer read from its link status word equals the highest level the testbench saw since the last reset of ``ingest_clk``, which also resets the mark,
 - every link's period ``t`` of a frame comes from one sample index, found for each link alone, so a link a period behind the others is named,
 - no SRAM write outside the fill reaches a slot offset past the last word of a frame of the clamped length, and where no frame was lost the number of writes equals the words of the frames received,
+- in ``ingest_reset_open``, every word of every period a frame claims was taken by an SRAM controller between the frame's ``SLOT_REQUEST`` and its ``FRAME_WRITTEN``, at the slot offset of the data formats document, section Frame in an SRAM slot,
 - ``sram_clk_out`` lags ``sram_clk`` by 3,750 ps (202.5°) at every edge after the power-up reset.
 
 A saturated scene can hold a short frame at many places (frame 6 of ``resets_a``, 329 periods of the cloud scene, matches at 5,175). The checker then takes the place that follows a recorded open event and, among those, the one where the frame before it ended. The samples are compared in full at that place, but such a frame's position is not checked by its data.
@@ -105,6 +106,10 @@ The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` 
      - links 0 and 1, frames of 532 periods, 17 soft resets of the ingest domain taking effect 4 ns before to 12 ns after the open of the frame that follows a whole one, held 0.3 to 1.8 µs, each followed by a start
      - every frame holds its own samples, the frame before each reset whole or cut with the ``reset`` flag
      - clock and reset plan, ``ingest_clk``
+   * - ``ingest_reset_open``
+     - terrain scene, frames of 691 periods, 26 cycles of an acquisition on link 1 alone stopped in its first frame followed by one on all four links whose start is followed by a soft reset of the ingest domain, with its 64th SCK edge 10 ns before to 15 ns after the expected open event of the first frame in steps of 1 ns, held 1 µs, then a start on all four links
+     - every frame holds its own samples and only periods that its links wrote for it, a frame taken before the flush is cut with the ``reset`` flag, no frame number missing, and flushes seen by the writer one, two and three ``sram_clk`` cycles after the open event was offered
+     - clock and reset plan, ``ingest_clk``; data formats, Frame in an SRAM slot
    * - ``link_ring_a``, ``link_ring_b``
      - terrain scene, soft resets of links 0 and 1 (2 and 3) one link at a time, two in each frame, each aimed at a ring position that no reset inside a frame has reached yet, until every position of both laps is reached on both links
      - every period of a link holds its sample or a filler word, filler lasts to the end of the frame, all 32 ring positions reset inside a frame on both links, no framing error counted
@@ -131,6 +136,8 @@ The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` 
 The runs from ``link_ring_a`` on place their events against the design's clocks. A register write acts at its 64th SCK edge, 6.36 µs after the transaction starts, so the testbench starts each transaction that far ahead of the moment wanted. The ring position of a link reset is the entry that the write pointer would have written next, with its lap. The reset acts at the ``core_clk`` edge a fixed number of cycles after the 64th edge, which the testbench learns from every reset, and it aims each reset at a position that is still missing from the link's record. Only a reset that finds its link locked since the frame's open counts as one inside a frame. The checker compares every period of every link with the scene, and places the frame by a period that holds data. For the clears, the testbench records each ingest cycle in which a link status clear meets a receiver's count, so the checker can tell that the sweep reached the case.
 
 In ``clear_recal`` the testbench learns two delays: from the restart of the sample clock to the rise of the held calibration, for each link mask, and from the 64th SCK edge of a status clear to the ingest cycle that takes it. It aims each clear from the restart with them. A calibration is recorded in the cycle of the edge that set it and a clear in the cycle of the edge that took it, so equal cycles mean that the two met. The first start with each mask is aimed with the delay of the first calibration after power-up, which comes about 50 ns later, so its clear lands two cycles after the recalibration. The run judges only its reads of ``IRQ_STATUS`` and ``0x020`` against these cycles. Its frames are not decoded, because every start changes the link mask, which the frame checks take as fixed for a run.
+
+``ingest_reset_open`` times its resets against the first open of an acquisition, which has no open before it to count from. The testbench learns, for each mask, the time from the restart of the sample clock to the first open event (13.975 µs in every acquisition of the run), and the ``start_reset_at_open`` command writes the start and then places the reset's 64th SCK edge against the open expected from it. The testbench records every open event offered to the frame writer and every change of ``ev_open`` in ``sram_clk`` cycles, and the checker fails the run unless the flushes fell at each distance from the offer that the run asks for. The slot of the frame that opens at the reset last held a frame of link 1 alone, so a frame sent from old slot contents puts link 1's samples in link 0's first chunk and cannot match the scene.
 
 The hold in ``dr1_hold`` lets 200 words of every link arrive while the writer cannot write. The writer drains faster than the links fill once the channel is free, so the high-water mark is 200 words plus the few that wait in normal operation. The range 190 to 232 shows that the hold took effect and allows 32 words of pipeline.
 
@@ -219,6 +226,9 @@ The runs cost one core each. On the machine as loaded during our runs (three run
    * - ``clear_recal``
      - 1,716 µs
      - 84 to 97 s
+   * - ``ingest_reset_open``
+     - 2,247 µs
+     - 103 s
    * - ``power_resets``
      - 4 × 824 µs
      - 87 s
@@ -232,7 +242,7 @@ The runs cost one core each. On the machine as loaded during our runs (three run
      - 4 × 424 µs
      - 43 s
 
-``clear_recal`` was timed alone, with no other run beside it, in three runs. The ``power_`` rows are the sums over their four states and were measured later, in a run of the whole target in which ``stalls`` took 16 s and ``dr5_stop`` 21 s. Together the four add about 3.6 min of one core, and with ``JOBS=3`` that whole target took 2 min 41 s.
+``clear_recal`` and ``ingest_reset_open`` were timed alone on the machine, the first in three runs. The ``power_`` rows are the sums over their four states and were measured later, in a run of the whole target in which ``stalls`` took 16 s and ``dr5_stop`` 21 s. Together the four add about 3.6 min of one core, and with ``JOBS=3`` that whole target took 2 min 41 s.
 
 With ``JOBS=3`` the whole target took 6 min 29 s, with the build of the simulator, lint and the negative checks, and with ``JOBS=4`` and the longer drain (each run about 40 µs longer) 6 min 18 s. The five DR runs add 345 s of one core to the CI, about 2 min of wall time with four jobs. The times of the five runs from ``link_ring_a`` on come from one later run of the whole target with ``JOBS=3``, which took 3 min 16 s on a less loaded machine.
 

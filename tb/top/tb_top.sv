@@ -790,6 +790,109 @@ module tb_top;
     reg_write(ADDR_SOFT_RESET, 32'h1);
   endtask
 
+  // INGEST RESET AGAINST THE FIRST OPEN OF AN ACQUISITION
+  // The first frame of an acquisition opens a fixed time after the sample clock
+  // restarts. The testbench learns that time for each mask from the acquisitions before,
+  // so a start can be followed by an ingest reset whose 64th SCK edge falls `offset_ps`
+  // after the open event expected at the link group.
+  real sclk_seen          = -1.0e12;
+  real sclk_restart_ps    = -1.0;
+  int  sclk_restarts      = 0;
+  bit  opened_since_start = 1'b0;
+  real first_open_lead [16];
+
+  initial foreach (first_open_lead[mask]) first_open_lead[mask] = -1.0;
+
+  always @(posedge fe_sclk[0]) begin
+    if ($realtime - sclk_seen > 75000.0) begin
+      sclk_restart_ps    = $realtime;
+      sclk_restarts++;
+      opened_since_start = 1'b0;
+    end
+    sclk_seen = $realtime;
+  end
+
+  always @(posedge dut.ingest_clk)
+    if (dut.links.event_valid && dut.links.event_ready && dut.links.event_data[31:30] == 2'b01
+        && sclk_restarts > 0 && !opened_since_start) begin
+      opened_since_start = 1'b1;
+      first_open_lead[dut.links.event_data[27:24]] = $realtime - sclk_restart_ps;
+      record($sformatf("first_open %h %0d", dut.links.event_data[27:24], longint'($realtime - sclk_restart_ps)));
+    end
+
+  task automatic start_reset_at_open(input int mask, input longint offset_ps, input longint timeout_ns);
+    int  seen;
+    real limit, edge_at;
+    if (first_open_lead[mask & 15] < 0.0) begin
+      fail($sformatf("no acquisition of mask %h has opened a frame to time an ingest reset from", mask));
+      return;
+    end
+    seen  = sclk_restarts;
+    limit = $realtime + real'(timeout_ns) * 1000.0;
+    reg_write(ADDR_ACQ_COMMAND, 32'h1);
+    while (sclk_restarts == seen && $realtime < limit) @(posedge dut.ingest_clk);
+    if (sclk_restarts == seen) begin
+      fail("the sample clock did not restart ahead of a timed ingest reset");
+      return;
+    end
+    edge_at = sclk_restart_ps + first_open_lead[mask & 15] + real'(offset_ps);
+    if (edge_at - spi_last_edge_ps() < $realtime) begin
+      fail("a timed ingest reset came too late to place");
+      return;
+    end
+    #(edge_at - spi_last_edge_ps() - $realtime);
+    record($sformatf("first_open_reset %0d %0d", offset_ps, longint'(edge_at)));
+    reg_write(ADDR_SOFT_RESET, 32'h1);
+  endtask
+
+  // EVENT PORT OF THE WRITER
+  // Each open event offered to the writer and each change of ev_open, in sram_clk
+  // cycles, so the checker can tell how far from the offer every flush fell.
+  longint sram_cycles  = 0;
+  logic   offer_free   = 1'b1;
+  logic   ev_open_last = 1'b1;
+
+  always @(posedge dut.sram_clk) begin
+    sram_cycles++;
+    if (dut.ev_valid && offer_free && dut.ev_data[31:30] == 2'b01)
+      record($sformatf("open_offer %08h %0d", dut.ev_data, sram_cycles));
+    if (dut.ev_open != ev_open_last) record($sformatf("ev_open %0b %0d", dut.ev_open, sram_cycles));
+    offer_free   <= !dut.ev_valid || dut.ev_ready;
+    ev_open_last <= dut.ev_open;
+  end
+
+  // WORDS WRITTEN PER FRAME
+  // Every write the SRAM controllers take between a frame's SLOT_REQUEST and its
+  // FRAME_WRITTEN is marked by chunk and word of the slot. With FRAME_WRITTEN the
+  // testbench writes, for each chunk it touched, how many words from the chunk's first
+  // were written without a hole, and how many in all.
+  logic [511:0] chunk_written [1024];
+  longint       frame_in_hand = -1;
+
+  always @(posedge dut.sram_clk) begin
+    logic [39:0] message;
+    string       text;
+    message = dut.splitter.message_in;
+    if (dut.splitter.message_push && dut.splitter.message_room && message[39:38] == 2'd0) begin
+      frame_in_hand = longint'(message[37:6]);
+      foreach (chunk_written[chunk]) chunk_written[chunk] = '0;
+    end
+    if (dut.splitter.message_push && dut.splitter.message_room && message[39:38] == 2'd2) begin
+      text = $sformatf("frame_words %0d %05h %03b", frame_in_hand, message[19:0], message[22:20]);
+      foreach (chunk_written[chunk])
+        if (chunk_written[chunk] != '0) begin
+          int prefix;
+          prefix = 0;
+          while (prefix < 512 && chunk_written[chunk][prefix]) prefix++;
+          text = {text, $sformatf(" %0d:%0d:%0d", chunk, prefix, $countones(chunk_written[chunk]))};
+        end
+      record(text);
+    end
+    for (int channel = 0; channel < 2; channel++)
+      if (dut.req_valid[channel] && dut.req_ready[channel] && dut.req_write[channel])
+        chunk_written[dut.req_addr[channel][18:9]][dut.req_addr[channel][8:0]] = 1'b1;
+  end
+
   // A lock loss may take a link's data only while another link of the frame keeps all
   // of its own, as for the ring resets.
   function automatic bit lock_free(input int link);
@@ -837,7 +940,7 @@ module tb_top;
   longint ingest_cycle   = 0;
   logic   cal_last       = 1'b0;
   real    ingest_last    = 0.0;
-  real    sclk_seen      = -1.0;
+  real    recal_sclk     = -1.0;
   real    sclk_restart   = -1.0;
   real    clear_edge     = -1.0;
   real    clear_latency  = 0.0;
@@ -846,8 +949,8 @@ module tb_top;
   real    recal_recent   = -1.0;
 
   always @(posedge fe_sclk[0]) begin
-    if (sclk_seen < 0.0 || $realtime - sclk_seen > 75000.0) sclk_restart = $realtime;
-    sclk_seen = $realtime;
+    if (recal_sclk < 0.0 || $realtime - recal_sclk > 75000.0) sclk_restart = $realtime;
+    recal_sclk = $realtime;
   end
 
   always @(posedge dut.ingest_clk) begin
@@ -1088,6 +1191,10 @@ module tb_top;
         "reset_at_open": begin
           void'($fscanf(file, "%d %d %d", value, first, second));
           reset_at_open(value, longint'(first), longint'(second));
+        end
+        "start_reset_at_open": begin
+          void'($fscanf(file, "%h %d %d", value, first, second));
+          start_reset_at_open(value, longint'(first), longint'(second));
         end
         "clear_at_error": begin
           void'($fscanf(file, "%d %d %d", link, value, first));

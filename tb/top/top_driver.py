@@ -327,6 +327,25 @@ def boundary_tests():
         kind="terrain", length=532, mask=0b0011, script=script, periods=1 << 16,
         exact=2, allow={"cut", "reset", "missing", "drop"}, acquisitions=1,
         counters={DROP_SRAM: counted}, resets=["ingest_rst"])
+
+    # Four links: ingest resets whose 64th SCK edge falls from 10 ns before to 15 ns after
+    # the expected open event of an acquisition's first frame, in steps of 1 ns, so the
+    # flush reaches the writer from before the open event is offered to four cycles
+    # after it. Ahead of each, an acquisition on link 1 alone leaves its words at the
+    # start of the slot that the next frame takes, so old slot contents cannot pass for
+    # the frame's samples. A frame taken before the flush must be cut at the periods that
+    # every link wrote for it, and never claim more.
+    script = start() + ["open_next 1 200000"] + stop()
+    offsets = range(-10, 16)
+    for offset_ns in offsets:
+        script += [f"write {ACQ_CONTROL:03x} 21"] + start() + ["open_next 1 200000"] + stop()
+        script += [f"write {ACQ_CONTROL:03x} f1", f"start_reset_at_open f {offset_ns * 1000} 200000", "wait 1000",
+                   f"write {SOFT_RESET:03x} 0"]
+    script += start() + ["open_next 2 200000"] + stop()
+    tests["ingest_reset_open"] = dict(
+        kind="terrain", length=691, lengths={0b1111: 691, 0b0010: 691}, script=script, periods=1 << 16,
+        exact=len(offsets) + 3, allow={"reset"}, acquisitions=len(offsets) + 2,
+        counters={}, resets=["ingest_rst"], words_written=True, open_flushes=(1, 2, 3))
     return tests
 
 
@@ -557,6 +576,9 @@ def check(test, out, full):
     mask = test["mask"]
     links = len(stream.links_of(mask))
     length = stream.clamp_periods(test["length"], links)
+    # A run may change the mask between acquisitions, and each mask has its own length.
+    lengths = {key: stream.clamp_periods(value, len(stream.links_of(key)))
+               for key, value in test.get("lengths", {mask: test["length"]}).items()}
     report_path = os.path.join(out, "report.txt")
     received_path = os.path.join(out, "received.txt")
     for path in (report_path, received_path, os.path.join(out, "events.txt")):
@@ -612,12 +634,13 @@ def check(test, out, full):
         flags = frame.trailer
         if not frame.crc_ok:
             failures.append(f"{where}: CRC {frame.crc:08x} differs from the trailer's {flags['crc']:08x}")
-        if frame.mask != mask or frame.frame_class != 0:
+        if frame.mask not in lengths or frame.frame_class != 0:
             failures.append(f"{where}: mask {frame.mask:04b} class {frame.frame_class}")
-        if frame.periods != length and not (flags["stopped"] or flags["reset"]):
+        frame_length = lengths.get(frame.mask, length)
+        if frame.periods != frame_length and not (flags["stopped"] or flags["reset"]):
             failures.append(f"{where}: {frame.periods} periods without the stopped or reset flag")
-        if frame.periods > length:
-            failures.append(f"{where}: {frame.periods} periods, more than the clamped length {length}")
+        if frame.periods > frame_length:
+            failures.append(f"{where}: {frame.periods} periods, more than the clamped length {frame_length}")
         raw = sum(1 for record in frame.records if record["raw"] and not record["missing"])
         coded = sum(1 for record in frame.records if not record["missing"])
         if test.get("raw") == "all" and raw != coded:
@@ -689,6 +712,7 @@ def check(test, out, full):
         if len(before) > splitter_drops:
             failures.append(f"frames {before} never reached the stitcher, and the splitter counted"
                             f" {splitter_drops} drops")
+    frames_by_number = {frame.sequence: frame for frame in decoded}
     for sequence in sorted(offsets):
         if sequence + 1 in offsets:
             offset, periods, stopped, reset = offsets[sequence]
@@ -699,7 +723,8 @@ def check(test, out, full):
             # its open event and the next frame's. A frame that reached its full length just
             # before the reset ended its acquisition whole, and needs no flag.
             first, second = open_index.get(sequence), open_index.get(sequence + 1)
-            if (reset or periods == length) and first is not None and second is not None \
+            whole = periods == lengths.get(frames_by_number[sequence].mask, length)
+            if (reset or whole) and first is not None and second is not None \
                     and any(first < count <= second for count in events["ingest_resets"]):
                 continue
             if not stopped and offsets[sequence + 1][0] != offset + periods:
@@ -806,7 +831,8 @@ def check(test, out, full):
     # length, and with nothing dropped or cut the writes are exactly the frames' words.
     if not test.get("netlist"):
         slots = report.get("sram_slot", {})
-        limit = stream.slot_offset(length - 1, links - 1, links)
+        limit = max(stream.slot_offset(value - 1, len(stream.links_of(key)) - 1, len(stream.links_of(key)))
+                    for key, value in lengths.items())
         if sorted(slots) != [0, 1, 2, 3]:
             failures.append(f"the report holds SRAM slots {sorted(slots)}, not 0 to 3")
         for slot, (writes, top) in sorted(slots.items()):
@@ -816,10 +842,11 @@ def check(test, out, full):
         # longer links gave before the flush are written with it. The writer takes the
         # links in turn, so each is at most two words past the shortest.
         total = sum(writes for writes, top in slots.values())
-        words = sum(links * frame.periods for frame in decoded)
+        words = sum(len(stream.links_of(frame.mask)) * frame.periods for frame in decoded)
         severed = sum(1 for f in decoded if f.trailer["reset"])
+        spare = sum(2 * (len(stream.links_of(f.mask)) - 1) for f in decoded if f.trailer["reset"])
         if not cut and not skipped and not any(f.missing for f in decoded) \
-                and not words <= total <= words + 2 * (links - 1) * severed:
+                and not words <= total <= words + spare:
             failures.append(f"{total} SRAM writes outside the fill, {words} words in the frames received"
                             f" and {severed} frames cut by a reset")
         if test.get("slot_end"):
@@ -860,6 +887,16 @@ def check(test, out, full):
         fifo_high = report["core_status"].get(4, 0) >> 11 & 0x7FF
         notes.append(f"link buffer high water {high} of 512 words, transmitter FIFO high water {fifo_high} of 1024")
     boundary_checks(test, out, scene, report, decoded, skipped, offsets, failures, notes)
+    if test.get("words_written") or test.get("open_flushes"):
+        try:
+            found = read_first_opens(os.path.join(out, "events.txt"))
+        except ValueError as error:
+            failures.append(str(error))
+        else:
+            if test.get("words_written"):
+                check_words_written(found["words"], decoded, failures, notes)
+            if test.get("open_flushes"):
+                check_open_flushes(test, found, failures, notes)
     if test.get("ring_links") or test.get("frame_starts") or test.get("clear_sweep"):
         timed = read_timed(os.path.join(out, "events.txt"))
         if test.get("ring_links"):
@@ -1316,6 +1353,94 @@ def check_recal(test, out):
     print(f"{test['name']}: {len(starts)} starts, {len(failures)} failed checks")
     print(("PASS " if not failures else "FAIL ") + test["name"])
     return not failures
+# INGEST RESETS AT A FIRST OPEN
+
+def read_first_opens(path):
+    """The words written for each frame, by chunk, and the timed resets, open event
+    offers and flushes at the writer's event port. A line of these kinds that does not
+    parse is an error."""
+    found = dict(words={}, resets=[], offers=[], flushes=[], leads=[])
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if not parts or parts[0] not in ("frame_words", "first_open_reset", "open_offer", "ev_open", "first_open"):
+                continue
+            try:
+                if parts[0] == "frame_words" and len(parts) >= 5:
+                    chunks = {}
+                    for item in parts[4:-1]:
+                        chunk, prefix, total = (int(value) for value in item.split(":"))
+                        chunks[chunk] = (prefix, total)
+                    found["words"][int(parts[1])] = chunks
+                elif parts[0] == "first_open_reset" and len(parts) == 4:
+                    found["resets"].append((int(parts[1]), int(parts[3])))
+                elif parts[0] == "open_offer" and len(parts) == 4:
+                    found["offers"].append((int(parts[2]), int(parts[3])))
+                elif parts[0] == "ev_open" and len(parts) == 4:
+                    if parts[1] == "0":
+                        found["flushes"].append((int(parts[2]), int(parts[3])))
+                elif parts[0] == "first_open" and len(parts) == 4:
+                    found["leads"].append((int(parts[1], 16), int(parts[2])))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ValueError(f"line {number} of {path} is not understood: {line.strip()!r}") from None
+    return found
+
+
+def check_words_written(written, decoded, failures, notes):
+    """Every period that a frame claims was written into its slot for that frame: each
+    chunk holds its m words from the chunk's first, written between the frame's
+    SLOT_REQUEST and its FRAME_WRITTEN (data formats, section Frame in an SRAM slot)."""
+    checked = 0
+    for frame in decoded:
+        where = f"frame {frame.sequence}"
+        if frame.sequence not in written:
+            failures.append(f"{where}: no FRAME_WRITTEN recorded at the writer")
+            continue
+        ranks = stream.links_of(frame.mask)
+        short = []
+        for chunk, record in enumerate(frame.records):
+            if record["missing"]:
+                continue
+            block = chunk // len(ranks)
+            periods = min(stream.CHUNK_PERIODS, frame.periods - block * stream.CHUNK_PERIODS)
+            prefix = written[frame.sequence].get(chunk, (0, 0))[0]
+            if prefix < periods:
+                short.append((chunk, ranks[chunk % len(ranks)], prefix, periods))
+        if short:
+            chunk, link, prefix, periods = short[0]
+            failures.append(f"{where}: claims {frame.periods} periods on mask {frame.mask:04b}, more than its links"
+                            f" wrote for it; chunk {chunk} (link {link}) has {prefix} of its {periods} words written"
+                            f" since the frame's SLOT_REQUEST, and {len(short)} of {len(frame.records)} chunks are short")
+        checked += 1
+    notes.append(f"{checked} frames checked against the words their links wrote into the slot")
+
+
+def check_open_flushes(test, found, failures, notes):
+    """The timed resets reached the writer's event port at every distance from the open
+    event's offer that the run asks for, counted in sram_clk cycles from the offer to the
+    first cycle in which ev_open is seen low."""
+    distances = []
+    for offset, placed in found["resets"]:
+        flush = next(((cycle, time) for cycle, time in found["flushes"] if time > placed), None)
+        if flush is None or flush[1] - placed > 10_000_000:
+            failures.append(f"the ingest reset timed {offset / 1000:+.0f} ns from the first open flushed no event"
+                            f" queue within 10 us")
+            continue
+        offers = [cycle for cycle, time in found["offers"] if placed < time <= flush[1]]
+        distances.append(flush[0] - offers[-1] if offers else None)
+    counts = {distance: distances.count(distance) for distance in set(distances)}
+    text = ", ".join(f"{counts[d]} at {d}" for d in sorted(d for d in counts if d is not None))
+    notes.append(f"{len(distances)} timed ingest resets: {counts.get(None, 0)} flushed before the open event was"
+                 f" offered to the writer, and by cycles from the offer to the flush {text or 'none'}")
+    missing = [distance for distance in test["open_flushes"] if distance not in counts]
+    if missing:
+        failures.append(f"no timed ingest reset flushed the event queue {', '.join(map(str, missing))} sram_clk"
+                        f" cycles after the open event was offered, so the sweep missed the case")
+    leads = sorted({lead for mask, lead in found["leads"]})
+    notes.append(f"first frame opened {', '.join(f'{lead / 1e6:.3f}' for lead in leads)} us after the sample clock"
+                 f" restarted")
 
 
 # POWER-UP STATES
