@@ -37,7 +37,7 @@ A saturated scene can hold a short frame at many places (frame 6 of ``resets_a``
 
 The ``hold`` command holds SRAM channels busy as another master on the channel would. It forces ``req_valid`` and ``req_ready`` of the channel low inside ``pcu_top``, so the controller sees no request and the splitter no ready. The forces fall on a falling edge of ``sram_clk``, and ``req_ready`` is released one cycle before ``req_valid``. A released register keeps its forced value until its next clock edge, and with both released together the controller took one write that the splitter sent again, which the write count caught.
 
-The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` to 2,048 words a channel, as the top-level note describes. At 13.65 µs this fill is shorter than a frame of 512 periods, so no two frames can open inside it. The runs that need several frame opens while the SRAM domain is down (``refused_fill``, ``refused_sram_reset`` and ``fill_end_open``) use a second CI build with a fill of 65,536 words a channel (437 µs), selected in the Makefile by ``top_driver.py list --long-fill``. The full fill of 1M words a channel takes 7.03 ms of simulated time, and it cost 965 s of one core (7.4 µs simulated per second), which is why the CI runs shorten it. The CI runs simulate 4.5 to 8 µs a second, depending on the load of the machine.
+The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` to 2,048 words a channel, as the top-level note describes. At 13.65 µs this fill is shorter than a frame of 512 periods, so no two frames can open inside it. The runs that need several frame opens while the SRAM domain is down (``refused_fill``, ``refused_sram_reset``, ``fill_end_open`` and ``core_reset_count_out``) use a second CI build with a fill of 65,536 words a channel (437 µs), selected in the Makefile by ``top_driver.py list --long-fill``. The full fill of 1M words a channel takes 7.03 ms of simulated time, and it cost 965 s of one core (7.4 µs simulated per second), which is why the CI runs shorten it. The CI runs simulate 4.5 to 8 µs a second, depending on the load of the machine.
 
 .. list-table:: CI runs (``make -C tb/top test``), frames of 512 periods on all four links unless stated
    :header-rows: 1
@@ -94,6 +94,10 @@ The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` 
      - long fill build, four links, started so that two frames open in the fill's last 31 µs, the second about 5 µs before its last word
      - as ``refused_fill``
      - frame slot protocol, Reset of the SRAM domain
+   * - ``core_reset_count_out``
+     - long fill build, link 1 alone, frames of 530 periods, started from power-up with three SRAM resets that restart the fill, so about 62 frames are refused, then a soft reset of the core domain 1 µs after the first frame open after the fill and a second one 7.6 µs later, then a new configuration and start
+     - every refused frame counted on ``0x05D`` and the frame held by the writer on ``0x05E``, frames sent plus ``0x05C`` to ``0x05F`` equal to the frame starts, each within one frame per core reset, and both resets landing while frames are still to be counted out
+     - frame slot protocol, Counters; host interface, Counters and Reset values
    * - ``core_reset_open``
      - six soft resets of the core domain whose write takes effect 0 to 500 ns after a frame open, each followed by a new configuration and start
      - the first frame of every acquisition exact, lost frames counted
@@ -131,7 +135,9 @@ The CI build shortens the SRAM fill through the top level's ``SRAM_FILL_WORDS`` 
      - ``IRQ_STATUS`` bit 2 set after every start, the recalibration flag (``0x020`` bit 13) set wherever the clear reached the link group in the recalibration's cycle or before it, and at least one clear in that cycle
      - link flags and interrupt
 
-``core_reset_open``, ``ingest_restart`` and ``ingest_reset_tail`` place a host write with the ``align`` command, which starts it so that its 64th SCK edge falls a given time before a sample clock edge counted from the last frame open, and ``fill_end_open`` with ``align_fill``, which does the same against the last word of the fill that follows the last SRAM reset. The testbench records each fill end, so the checker knows which frame opens found the SRAM domain down.
+``core_reset_open``, ``ingest_restart`` and ``ingest_reset_tail`` place a host write with the ``align`` command, which starts it so that its 64th SCK edge falls a given time before a sample clock edge counted from the last frame open, and ``fill_end_open`` with ``align_fill``, which does the same against the last word of the fill that follows the last SRAM reset. ``core_reset_count_out`` uses ``align_after_fill``, which waits for that fill to end and then aims at the next frame open. The testbench records each fill end, so the checker knows which frame opens found the SRAM domain down.
+
+The splitter counts the frames found lost in a group out at one every 16 ``core_clk`` cycles, so a counter read over SPI cannot show where a core reset fell in the count-out. The testbench therefore also records every drop event that reaches the register bus for ``0x05D`` and ``0x05E``, and ``core_reset_count_out`` checks that these records add up to the counters read at the end. A core reset can only follow another after a whole host write (about 7.6 µs with the wait for the register bus), and at the specified pace that is 43 frames, which is why the run keeps the SRAM domain down for about 62 frames. An SRAM reset cuts the open frame and the next one opens as the reset ends, so the end of the last fill falls at a fixed point of a frame, and the length of 530 periods places it about 13 µs from the opens on either side.
 
 The runs from ``link_ring_a`` on place their events against the design's clocks. A register write acts at its 64th SCK edge, 6.36 µs after the transaction starts, so the testbench starts each transaction that far ahead of the moment wanted. The ring position of a link reset is the entry that the write pointer would have written next, with its lap. The reset acts at the ``core_clk`` edge a fixed number of cycles after the 64th edge, which the testbench learns from every reset, and it aims each reset at a position that is still missing from the link's record. Only a reset that finds its link locked since the frame's open counts as one inside a frame. The checker compares every period of every link with the scene, and places the frame by a period that holds data. For the clears, the testbench records each ingest cycle in which a link status clear meets a receiver's count, so the checker can tell that the sweep reached the case.
 

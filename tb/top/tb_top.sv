@@ -139,6 +139,13 @@ module tb_top;
   always @(posedge dut.sram_clk)
     if (dut.ev_valid && dut.ev_ready) record($sformatf("writer_event %08h", dut.ev_data));
 
+  // Frames lost in a group reach counters 0x05D and 0x05E one at a time, so every such
+  // event is recorded where the register bus takes it, to place a core reset in the count.
+  always @(posedge dut.sram_clk) begin
+    if (dut.frame_drop_sram_reset) record("drop_sram_reset");
+    if (dut.frame_drop_core_reset) record("drop_core_reset");
+  end
+
   always @(posedge dut.core_clk) begin
     if (dut.oq_valid && dut.oq_ready)
       case (dut.oq_data[71:70])
@@ -487,6 +494,7 @@ module tb_top;
   // Frames of a running acquisition open every FRAME_LENGTH periods, so this places a
   // reset or a command at a chosen point of the next frame.
   longint open_edge = -1;
+  real    fill_end_ps = -1.0;
 
 `ifndef NETLIST
   always @(posedge dut.ingest_clk)
@@ -498,7 +506,10 @@ module tb_top;
   logic fill_last = 1'b0;
 
   always @(posedge dut.sram_clk) begin
-    if (fill_last && dut.fill_busy == 2'b00 && !dut.sram_rst) record($sformatf("fill_end %0d", fe0.edges));
+    if (fill_last && dut.fill_busy == 2'b00 && !dut.sram_rst) begin
+      record($sformatf("fill_end %0d", fe0.edges));
+      fill_end_ps = $realtime;
+    end
     fill_last <= dut.fill_busy != 2'b00;
   end
 `endif
@@ -574,6 +585,22 @@ module tb_top;
 
   task automatic wait_more_opens(input int count, input longint timeout_ns);
     wait_opens(opens + count, timeout_ns);
+  endtask
+
+  // The same against the first frame open after the end of the fill that follows the
+  // last release of the SRAM domain reset. Frames open every `length` periods, so the
+  // open after the fill is a frame length after the last one before it.
+  task automatic align_after_fill(input longint length, input longint lead_ns, input longint timeout_ns);
+    real limit;
+    limit = $realtime + real'(timeout_ns) * 1000.0;
+`ifndef NETLIST
+    while (!(fill_start_ps >= 0.0 && fill_end_ps > fill_start_ps) && $realtime < limit) @(posedge dut.sram_clk);
+`endif
+    if (!(fill_start_ps >= 0.0 && fill_end_ps > fill_start_ps)) begin
+      fail("align_after_fill: the fill did not end");
+      return;
+    end
+    align_write(length, lead_ns);
   endtask
 
   // EVENTS TIMED AGAINST THE LINKS
@@ -1178,6 +1205,10 @@ module tb_top;
         "align_fill": begin
           void'($fscanf(file, "%d", first));
           align_fill(longint'(first));
+        end
+        "align_after_fill": begin
+          void'($fscanf(file, "%d %d %d", value, first, second));
+          align_after_fill(longint'(value), longint'(first), longint'(second));
         end
         "open_next": begin
           void'($fscanf(file, "%d %d", value, first));

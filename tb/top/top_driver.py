@@ -282,6 +282,27 @@ def boundary_tests():
         script=["open_next 4 200000"] + stop(),
         exact=4, allow={"drop"}, acquisitions=1, counters={DROP_SRAM: counted}, refused=True)
 
+    # Link 1 alone, started from power-up, with the SRAM domain kept down for about 62
+    # frames. Three SRAM resets, each taking effect 5.3 us after about the 15th frame
+    # open of a fill, restart the fill before it ends. Frames open again from the
+    # release, so the last fill, at 437 us, ends about 13 us after its 17th open with
+    # frames of 530 periods. A core reset takes effect 1 us after the next open, while
+    # the splitter counts the refused frames out at one every 16 core_clk cycles (11 us
+    # for all of them), and a second one follows as soon as the host port is back, 7.6 us
+    # later. The acquisition is then configured and started again.
+    length = 530
+    setup = ["wait 3000", f"write {FRAME_LENGTH:03x} {length:x}", f"write {ACQ_CONTROL:03x} 21"] + start()
+    for _ in range(3):
+        setup += ["open_next 14 1000000", f"align {length} -5300", f"write {SOFT_RESET:03x} {SOFT_SRAM:x}",
+                  f"write {SOFT_RESET:03x} 0"]
+    core_reset = f"write {SOFT_RESET:03x} {SOFT_CORE:x}"
+    setup += [f"align_after_fill {length} -1000 1000000", core_reset, "wait 1000", core_reset, "wait 3000"]
+    tests["core_reset_count_out"] = dict(
+        kind="terrain", length=length, mask=0b0010, fill="long", setup=setup, periods=1 << 16,
+        script=start() + ["open_next 3 200000"] + stop(),
+        exact=3, allow={"drop"}, acquisitions=1, counters={DROP_SRAM: counted, DROP_CORE: counted},
+        resets=["sram_rst", "core_rst"], count_out=True)
+
     # Core resets whose write takes effect from the open of a frame to 500 ns after it,
     # each after the new acquisition's first frame and followed by a new configuration
     # and start. The frames of the open and the one before are lost and counted, and
@@ -906,6 +927,8 @@ def check(test, out, full):
             check_frame_starts(received_path, timed, scene, failures, notes)
         if test.get("clear_sweep"):
             check_clear_sweep(test, timed, failures, notes)
+    if test.get("count_out"):
+        check_count_out(out, counters, decoded, cut, opens, failures, notes)
     for note in notes:
         print("NOTE " + note)
     for failure in failures:
@@ -1055,6 +1078,102 @@ def boundary_checks(test, out, scene, report, decoded, skipped, offsets, failure
         failures.append(f"{len(missed)} frames opened with the SRAM domain up and did not arrive whole,"
                         f" opened at samples {missed[:8]}")
     notes.append(f"{refused} frame opens found the SRAM domain down, {accepted} opened with it up and arrived")
+
+
+# CORE RESETS DURING A COUNT-OUT
+def read_count_events(path):
+    """Frame opens, fill ends, core reset rises and the drop events of counters 0x05D and
+    0x05E, in the order recorded, and the lines of these kinds that are not understood."""
+    sequence, problems = [], []
+    fields = {"open": 4, "fill_end": 3, "drop_sram_reset": 2, "drop_core_reset": 2, "core_rst": 3}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if not parts or parts[0] not in fields:
+                continue
+            if len(parts) != fields[parts[0]] or not all(part.isdigit() for part in parts[1:]):
+                problems.append(f"line {number} of {path} is not understood: {line.strip()!r}")
+            elif parts[0] != "core_rst":
+                sequence.append(parts[0])
+            elif parts[1] == "1":
+                sequence.append("core_down")
+    return sequence, problems
+
+
+def check_count_out(out, counters, decoded, cut, opens, failures, notes):
+    """Frames refused while the SRAM domain was down are all counted on 0x05D and the
+    frame held at the first core reset on 0x05E, though both core resets land while
+    frames are still to be counted out. A core reset that finds a message between the
+    writer and the splitter may leave one frame uncounted or counted twice (host
+    interface, Counters), so each core reset widens every comparison by one."""
+    sequence, problems = read_count_events(os.path.join(out, "events.txt"))
+    if problems:
+        failures.extend(problems[:4])
+        return
+    if "open" not in sequence:
+        failures.append("no frame open was recorded")
+        return
+    downs = [index for index, kind in enumerate(sequence) if kind == "core_down" and index > sequence.index("open")]
+    fills = [index for index, kind in enumerate(sequence) if kind == "fill_end" and (not downs or index < downs[0])]
+    if len(fills) != 1 or sequence.index("open") > fills[0]:
+        failures.append(f"{len(fills)} fill ends recorded before the first core reset, the run needs the SRAM"
+                        f" domain down from the first frame open to a single fill end")
+        return
+    fill = fills[0]
+    resets = [index for index in downs if index > fill]
+    if len(resets) < 2:
+        failures.append(f"{len(resets)} core resets recorded after the fill end, the run needs two")
+        return
+    first, second = resets[0], resets[1]
+    refused = sequence[:fill].count("open")
+    held = sequence[fill:first].count("open")
+    if held != 1:
+        failures.append(f"{held} frames opened between the fill end and the first core reset, the run needs one")
+        return
+
+    # BOTH RESETS IN A COUNT-OUT
+    counted = sequence[:first].count("drop_sram_reset")
+    if not 0 < counted < refused:
+        failures.append(f"the first core reset came after {counted} of the {refused} refused frames were counted,"
+                        f" so it did not land in their count-out")
+    else:
+        notes.append(f"the first core reset came after {counted} of the {refused} refused frames were counted")
+    waiting = refused + held - sum(sequence[:second].count(kind) for kind in ("drop_sram_reset", "drop_core_reset"))
+    if waiting <= 0:
+        failures.append(f"the second core reset found all {refused + held} refused and held frames counted, so it"
+                        f" did not land in a count-out")
+    else:
+        notes.append(f"{waiting} of the {refused + held} refused and held frames were not yet counted at the second"
+                     f" core reset")
+
+    # RECORD AGAINST THE REGISTER BUS
+    for slot, kind in ((DROP_SRAM, "drop_sram_reset"), (DROP_CORE, "drop_core_reset")):
+        if counters.get(slot) != sequence.count(kind):
+            failures.append(f"counter 0x{0x40 + slot:03X} reads {counters.get(slot)}, but {sequence.count(kind)}"
+                            f" of its events were recorded")
+
+    # FRAME ACCOUNTING
+    windows = len(resets)
+    starts = len(opens)
+    sent = counters.get(FRAME_SENT, 0)
+    drops = [counters.get(slot, 0) for slot in DROPS]
+    last = max((frame.sequence for frame in decoded), default=-1)
+    if last + 1 != starts:
+        failures.append(f"{starts} frame opens recorded, but the last frame received is number {last}")
+    if abs(sent + sum(drops) - starts) > windows:
+        failures.append(f"{sent} frames sent and {sum(drops)} counted as dropped (0x05C to 0x05F read"
+                        f" {', '.join(str(value) for value in drops)}), {sent + sum(drops)} in all for"
+                        f" {starts} frame starts, more than {windows} apart")
+    if abs(counters.get(DROP_SRAM, 0) - refused) > windows:
+        failures.append(f"counter 0x05D (frames dropped, SRAM reset) reads {counters.get(DROP_SRAM)}, expected the"
+                        f" {refused} frames refused while the SRAM domain was down")
+    if abs(counters.get(DROP_CORE, 0) - held) > windows:
+        failures.append(f"counter 0x05E (frames dropped, core reset) reads {counters.get(DROP_CORE)}, expected"
+                        f" {held} for the frame that the writer held at the first core reset")
+    notes.append(f"{starts} frame starts, {sent} sent, {len(decoded)} received whole and {cut} cut, drop counters"
+                 f" 0x05C to 0x05F {drops}")
+
+
 # LINK RESETS, STATUS CLEARS AND ZERO-PERIOD FRAMES
 
 def read_timed(path):
