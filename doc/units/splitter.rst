@@ -326,9 +326,11 @@ Drops, pauses and errors
   the words still in the buffers and perhaps its close event. The writer sees the flush on
   the queue's ``ev_open`` flag. From then on the intakes of that frame take no word,
   because the next word of a link may be the first of the restarted acquisition. An open
-  event held in the writer's intake at the flush is dropped with the queue, and a close
-  or gap event held there is still acted on. Unless the frame's close event has been
-  taken and every link has its words by then, the frame is cut at the last period every
+  event held in the writer's intake and not yet taken at the flush is dropped with the
+  queue, and no decision takes it in the cycle it is dropped. One taken before the flush
+  opens a frame that the flush cuts at the shortest link's count. A close or gap event
+  held there is still acted on. Unless the frame's close event has been taken and every
+  link has its words by then, the frame is cut at the last period every
   link has written, the shortest link's count, and it ends with the ``reset`` flag. A
   frame that has every word but lost its close event is cut whole in this way, without
   the ``stopped`` and ``latency`` flags that the close event would have carried. The completion flags lag by two
@@ -400,11 +402,12 @@ is taken on either side.
    * - ``sram_power_rst``, ``core_power_rst``
      - Power-up only. They clear the frame numbers on the two sides, which start at 0.
 
-Two windows of a core reset are not counted exactly. A ``FRAME_WRITTEN`` still in the
+Three windows of a core reset are not counted exactly. A ``FRAME_WRITTEN`` still in the
 message queue when the reset flushes it is lost without a count, because the writer has
 let the frame go and the splitter never closed it. A frame whose ``SLOT_REQUEST`` is flushed
 the same way, or whose ``SLOT_DENY`` is, is counted twice, by the writer and again from the
-frame number gap or as denied.
+frame number gap or as denied. The count of frames held follows the records a cycle late,
+so a frame closed on the last edge before the reset asserts is counted nowhere.
 
 The drops to be counted on ``frame_drop_sram_reset`` are held in a 16-bit count and sent as
 one pulse every 16 cycles, because a register bus counter counts exactly only up to six

@@ -44,7 +44,7 @@ module acq_ctrl_next
   logic        opening;
   logic [3:0]  refused;
   logic [3:0]  raised, flags, flags_next;
-  logic        clearing;
+  logic        requested, clearing;
 
   assign slot    = current.slot;
   assign tick    = (current.phase == 2'd3);
@@ -320,17 +320,18 @@ module acq_ctrl_next
     // STICKY FLAGS
     // The flags cross to core_clk as levels, and the interrupt takes their rising edges,
     // so every level is held for two ingest_clk cycles, longer than two core_clk periods.
-    // A clear in the cycle after a rise waits a cycle. Events in a clear's cycle and in
-    // the cycle after it set their flags once the flags have been low for two cycles, so
+    // A clear in the cycle after a rise waits a cycle. Events from the clear's cycle
+    // until the flags have been low for two cycles are held and then set their flags, so
     // every event either rises its flag after the clear or finds it set.
-    raised   = {next.flag_spread, next.flag_recal, next.flag_relock, next.flag_cut};
-    flags    = {current.flag_spread, current.flag_recal, current.flag_relock, current.flag_cut};
-    clearing = (status_clear || current.clear_wait) && !current.flag_rose;
-    next.clear_wait = (status_clear || current.clear_wait) && !clearing;
+    raised    = {next.flag_spread, next.flag_recal, next.flag_relock, next.flag_cut};
+    flags     = {current.flag_spread, current.flag_recal, current.flag_relock, current.flag_cut};
+    requested = status_clear || current.clear_wait;
+    clearing  = requested && !current.flag_rose;
+    next.clear_wait = requested && !clearing;
     if (clearing) begin
       flags_next        = 4'h0;
-      next.flag_pending = raised;
-    end else if (current.flag_quiet) begin
+      next.flag_pending = (current.clear_wait ? current.flag_pending : 4'h0) | raised;
+    end else if (requested || current.flag_quiet) begin
       flags_next        = flags;
       next.flag_pending = current.flag_pending | raised;
     end else begin

@@ -177,6 +177,8 @@ module tb_link_rx_group;
   longint      word_edge [4][$];
   frame_t      frames [$];
   int          ready_percent   = 80;
+  bit          events_held     = 1'b0;   // the writer takes only events_allowed more events
+  int          events_allowed  = 0;
   bit          resync_sram     = 1'b0;
   bit          latency_known   = 1'b0;
   int          latency_ref     = 0;
@@ -204,10 +206,14 @@ module tb_link_rx_group;
           else word_edge[link].push_back(-1);
         end
       end
-      if (ev_valid && ev_ready) take_event(ev_data);
+      if (ev_valid && ev_ready) begin
+        take_event(ev_data);
+        if (events_held && events_allowed > 0) events_allowed--;
+      end
       for (int link = 0; link < 4; link++)
         lb_ready[link] <= !resync_sram && ($urandom_range(99) < ready_percent);
-      ev_ready <= ($urandom_range(99) < ready_percent);
+      if (events_held) ev_ready <= (events_allowed > 0);
+      else             ev_ready <= ($urandom_range(99) < ready_percent);
       check_frames();
     end
   end
@@ -978,6 +984,344 @@ module tb_link_rx_group;
     if (frames_gapped != 0) fail($sformatf("%0d frames carried gaps", frames_gapped));
   endtask
 
+  // FLAG CLEARS
+  // A status_clear pulse is placed at every offset from three cycles before to three cycles
+  // after one flag event, with the flag low before and with it set. The flags are sampled
+  // mid-cycle, so trace[n] holds their levels in cycle n of the point, and the clear of
+  // cycle n is driven from the same edge.
+  localparam int FLAG_CUT     = 0;
+  localparam int FLAG_RELOCK  = 1;
+  localparam int FLAG_RECAL   = 2;
+  localparam int TRACE_LENGTH = 64;
+
+  string      flag_name [4] = '{"flag_cut", "flag_relock", "flag_recal", "flag_spread"};
+  logic [3:0] trace [TRACE_LENGTH];
+  logic       marker [TRACE_LENGTH];    // cut counter pulse or cal_valid
+  string      point_name  = "";
+  bit         watch_flags = 1'b0;
+  int         recal_delay = -1;         // cycles from the alignment of the last link to the calibration
+
+  function automatic logic [3:0] flags_now();
+    return {flag_spread, flag_recal, flag_relock, flag_cut};
+  endfunction
+
+  function automatic string level_name(input logic level);
+    if (level) return "high";
+    return "low";
+  endfunction
+
+  function automatic string cycle_count(input int count);
+    if (count == 1) return "1 cycle";
+    return $sformatf("%0d cycles", count);
+  endfunction
+
+  // LEVEL MONITOR
+  logic [3:0] flag_last = '0;
+  int         flag_run [4] = '{2, 2, 2, 2};
+
+  always @(negedge ingest_clk) begin
+    logic [3:0] flags;
+    flags = flags_now();
+    if (watch_flags && !dut.control_rst) begin
+      for (int index = 0; index < 4; index++)
+        if (flags[index] == flag_last[index]) flag_run[index]++;
+        else begin
+          if (flag_run[index] < 2)
+            fail($sformatf("%s held %s for %0d ingest_clk cycle, two or more expected (%s)", flag_name[index],
+                           level_name(flag_last[index]), flag_run[index], point_name));
+          flag_run[index] = 1;
+        end
+    end else begin
+      flag_run = '{2, 2, 2, 2};
+    end
+    flag_last = flags;
+  end
+
+  // EVENT SOURCES
+  task automatic pulse_clear();
+    @(negedge ingest_clk) status_clear = 1'b1;
+    @(negedge ingest_clk) status_clear = 1'b0;
+  endtask
+
+  // The relock bit is set in all three copies of link 0's receiver control, so its
+  // relock_edge is high in exactly the cycle after the call.
+  function automatic int relock_bit();
+    link_pkg::link_ctrl_t probe;
+    probe           = '0;
+    probe.edge_flag = 1'b1;
+    for (int index = 0; index < link_pkg::LINK_CTRL_W; index++) if (probe[index]) return index;
+    return -1;
+  endfunction
+
+  task automatic relock_next_cycle();
+    for (int copy = 0; copy < 3; copy++) `UPSET_COPY(dut.receiver[0].rx.control.core, copy, relock_bit())
+  endtask
+
+  task automatic pulse_relock();
+    @(negedge ingest_clk) relock_next_cycle();
+    @(negedge ingest_clk);
+  endtask
+
+  // Hold the writer's event reads until the queue is full and no frame is open. One event
+  // taken then lets exactly one frame open, and the full queue cuts it in its next period.
+  task automatic fill_events();
+    time deadline;
+    events_held    = 1'b1;
+    events_allowed = 0;
+    deadline       = $time + 100_000_000;
+    do begin
+      cycles(8);
+      // A frame cut meanwhile still owes its close event.
+      if (!dut.event_ready && dut.control.current.frame_open && dut.control.current.cut && events_allowed == 0)
+        events_allowed = 1;
+    end while ((dut.event_ready || dut.control.current.frame_open) && $time < deadline);
+    if (dut.event_ready || dut.control.current.frame_open) fail("event queue not full with the frames closed");
+  endtask
+
+  task automatic cut_frame();
+    time deadline;
+    events_allowed = 1;
+    deadline       = $time + 10_000_000;
+    while (!(dut.control.current.frame_open && dut.control.current.cut) && $time < deadline) cycles(1);
+    if (!(dut.control.current.frame_open && dut.control.current.cut)) fail("no frame cut with the event queue full");
+    fill_events();
+  endtask
+
+  // Start with the other set of links, so the boundary is computed again. Returns at the
+  // sampling edge of the first cycle in which every link of the mask is aligned.
+  task automatic start_aligned(input bit other_set);
+    time deadline;
+    if (other_set) link_mask = (link_mask == 4'hF) ? 4'h7 : 4'hF;
+    latency_known = 1'b0;
+    pulse_start();
+    deadline = $time + 60_000_000;
+    do @(negedge ingest_clk); while ((link_aligned & link_mask) != link_mask && $time < deadline);
+    if ((link_aligned & link_mask) != link_mask) fail($sformatf("links %b not aligned after the start", link_mask));
+  endtask
+
+  task automatic prepare_flag(input int flag, input bit set_before);
+    pulse_clear();
+    cycles(4);
+    if (set_before) begin
+      case (flag)
+        FLAG_RELOCK: pulse_relock();
+        FLAG_CUT:    cut_frame();
+        default: begin
+          start_aligned(1'b1);
+          cycles(recal_delay + 4);
+          stop_and_idle(1000);
+        end
+      endcase
+      cycles(4);
+    end
+    if (flags_now() != (set_before ? 4'(1) << flag : 4'h0))
+      fail($sformatf("%s: flags %b before the point", point_name, flags_now()));
+  endtask
+
+  // RULES
+  // Cycle n of the trace is judged against the event of cycle event_at and the clear of
+  // cycle clear_at. After the clear the flag is set exactly when the event came at or
+  // after it, and such an event always leaves a rising edge after the clear.
+  function automatic void judge(input int flag, input bit set_before, input bit with_event, input int offset,
+                                input int event_at, input int clear_at, input int length);
+    bit expected;
+    bit rose_after_clear;
+    bit rose_after_event;
+    expected         = with_event && offset <= 0;
+    rose_after_clear = 1'b0;
+    rose_after_event = 1'b0;
+    if (trace[0][flag] != set_before)
+      fail($sformatf("%s: %s is %b in the first cycle", point_name, flag_name[flag], trace[0][flag]));
+
+    for (int step = 1; step < length; step++) begin
+      if (!trace[step - 1][flag] && trace[step][flag]) begin
+        if (!with_event || step <= event_at)
+          fail($sformatf("%s: %s rose in cycle %0d with no event before it (event in cycle %0d)", point_name,
+                         flag_name[flag], step, event_at));
+        if (step > clear_at) rose_after_clear = 1'b1;
+        if (step > event_at) rose_after_event = 1'b1;
+      end
+      if (trace[step - 1][flag] && !trace[step][flag] && step <= clear_at)
+        fail($sformatf("%s: %s fell in cycle %0d before the clear in cycle %0d", point_name, flag_name[flag],
+                       step, clear_at));
+    end
+
+    if (with_event && offset <= 0 && !rose_after_clear)
+      fail($sformatf("%s: event in cycle %0d, at or after the clear in cycle %0d, gave %s no rising edge after it",
+                     point_name, event_at, clear_at, flag_name[flag]));
+    if (with_event && offset > 0 && !set_before && !rose_after_event)
+      fail($sformatf("%s: event in cycle %0d, before the clear, gave %s no rising edge", point_name, event_at,
+                     flag_name[flag]));
+    if (trace[length - 1][flag] != expected)
+      fail($sformatf("%s: %s ends %s, expected %s (event in cycle %0d, clear in cycle %0d)", point_name,
+                     flag_name[flag], trace[length - 1][flag] ? "set" : "low", expected ? "set" : "low",
+                     event_at, clear_at));
+
+    for (int other = 0; other < 4; other++)
+      if (other != flag)
+        for (int step = 0; step < length; step++)
+          if (trace[step][other]) begin
+            fail($sformatf("%s: %s set in cycle %0d", point_name, flag_name[other], step));
+            break;
+          end
+
+    // EVENT PLACEMENT
+    if (with_event && flag == FLAG_CUT)
+      for (int step = 0; step < length; step++)
+        if (marker[step] != (step == event_at + 1))
+          fail($sformatf("%s: cut counter pulse %b in cycle %0d, cut expected in cycle %0d", point_name,
+                         marker[step], step, event_at));
+    if (with_event && flag == FLAG_RECAL)
+      for (int step = 0; step < length; step++)
+        if (marker[step] != (step > event_at))
+          fail($sformatf("%s: cal_valid %b in cycle %0d, calibration expected in cycle %0d", point_name,
+                         marker[step], step, event_at));
+  endfunction
+
+  // POINT
+  task automatic clear_point(input int flag, input bit set_before, input bit with_event, input int offset);
+    int    event_at;
+    int    clear_at;
+    int    length;
+    int    errors_before;
+    string levels;
+    event_at = -1;
+    clear_at = -1;
+    length   = 0;
+    if (!with_event)     point_name = "clear without an event";
+    else if (offset < 0) point_name = {"clear ", cycle_count(-offset), " before the event"};
+    else if (offset > 0) point_name = {"clear ", cycle_count(offset), " after the event"};
+    else                 point_name = "clear in the event's cycle";
+    point_name = $sformatf("%s %s before, %s", flag_name[flag], set_before ? "set" : "low", point_name);
+    prepare_flag(flag, set_before);
+
+    if (flag == FLAG_RECAL && with_event) start_aligned(1'b1);
+    else @(negedge ingest_clk);
+    if (!with_event)              clear_at = 4;
+    else if (flag == FLAG_RELOCK) event_at = 4;
+    else if (flag == FLAG_RECAL)  event_at = recal_delay;
+    else                          events_allowed = 1;
+    if (event_at >= 0) clear_at = event_at + offset;
+
+    errors_before = errors;
+    for (int step = 0; step < TRACE_LENGTH; step++) begin
+      if (step != 0) @(negedge ingest_clk);
+      trace[step]  = flags_now();
+      marker[step] = (flag == FLAG_CUT) ? dut.control.current.count_cut : cal_valid;
+      // The open event pushed in this cycle fills the queue, so slot 0 of the next period
+      // cuts the frame.
+      if (flag == FLAG_CUT && with_event && event_at < 0 && dut.event_valid && dut.event_ready
+          && dut.event_data[31:30] == 2'b01) begin
+        event_at = step + 4;
+        clear_at = event_at + offset;
+      end
+      status_clear = (step == clear_at);
+      if (flag == FLAG_RELOCK && step == event_at - 1) relock_next_cycle();
+      if (clear_at >= 0 && step >= clear_at + 12 && step >= event_at + 12) begin
+        length = step + 1;
+        break;
+      end
+    end
+    status_clear = 1'b0;
+
+    if (length == 0) begin
+      fail($sformatf("%s: no event within %0d cycles", point_name, TRACE_LENGTH));
+    end else begin
+      judge(flag, set_before, with_event, offset, event_at, clear_at, length);
+      if (flag == FLAG_CUT) begin
+        // The clear restarts the count at 1 for a cut in its cycle or after it, and a cut
+        // of the cycle before it may be counted either way.
+        if (with_event && offset <= 0 && cut_count != 16'd1)
+          fail($sformatf("%s: cut_count %0d, expected 1", point_name, cut_count));
+        if ((!with_event || offset >= 2) && cut_count != 16'd0)
+          fail($sformatf("%s: cut_count %0d, expected 0", point_name, cut_count));
+      end
+    end
+    if (errors != errors_before || debug) begin
+      levels = "";
+      for (int step = 0; step < length; step++) levels = {levels, trace[step][flag] ? "1" : "0"};
+      $display("%s: %s from cycle 0 %s, event in cycle %0d, clear in cycle %0d", point_name, flag_name[flag],
+               levels, event_at, clear_at);
+    end
+
+    if (flag == FLAG_CUT && with_event) fill_events();
+    if (flag == FLAG_RECAL && with_event) stop_and_idle(1000);
+  endtask
+
+  task automatic sweep_clears(input int flag);
+    for (int preset = 0; preset < 2; preset++)
+      for (int offset = -3; offset <= 3; offset++) clear_point(flag, 1'(preset), 1'b1, offset);
+    clear_point(flag, 1'b0, 1'b0, 0);
+    clear_point(flag, 1'b1, 1'b0, 0);
+  endtask
+
+  // Relock pulses of link 0 come from its receiver's control register while frames run.
+  task automatic test_relock_clear();
+    time lock_time;
+    set_common(3000, 0);
+    for (int link = 0; link < 4; link++) set_phase(link, 2000);
+    frame_length = 20'd200;
+    power_up();
+    pulse_start();
+    wait_locked(4'hF, 3000, lock_time);
+    wait_frames(1, 200);
+    watch_flags = 1'b1;
+    sweep_clears(FLAG_RELOCK);
+    watch_flags = 1'b0;
+    wait_frames(1, 200);
+    stop_and_idle(1000);
+    drain();
+  endtask
+
+  // Cuts come from a full event queue, one a frame of a single period.
+  task automatic test_cut_clear();
+    time lock_time;
+    set_common(3000, 0);
+    for (int link = 0; link < 4; link++) set_phase(link, 2000);
+    frame_length = 20'd200;
+    power_up();
+    pulse_start();
+    wait_locked(4'hF, 3000, lock_time);
+    wait_frames(1, 200);
+    frame_length = 20'd8;
+    watch_flags  = 1'b1;
+    fill_events();
+    sweep_clears(FLAG_CUT);
+    watch_flags = 1'b0;
+    events_held = 1'b0;
+    wait_frames(2, 200);
+    stop_and_idle(1000);
+    drain();
+  endtask
+
+  // Every start alternates the mask between all links and links 0 to 2, so each lock
+  // recalibrates. The first calibration after power-up raises no flag and gives the delay
+  // from the alignment of the last link to the calibration.
+  task automatic test_recal_clear();
+    time lock_time;
+    set_common(3000, 0);
+    for (int link = 0; link < 4; link++) set_phase(link, 2000);
+    frame_length = 20'd200;
+    power_up();
+    start_aligned(1'b0);
+    for (int step = 1; step < 32 && recal_delay < 0; step++) begin
+      @(negedge ingest_clk);
+      if (cal_valid) recal_delay = step - 1;
+    end
+    $display("[%0t ps] calibration %0d cycles after the last link aligned", $time, recal_delay);
+    if (recal_delay < 0) fail("no calibration within 32 cycles of the alignment");
+    else if (recal_delay < 4) fail($sformatf("calibration %0d cycles after the alignment, too soon to clear before it",
+                                             recal_delay));
+    wait_locked(4'hF, 3000, lock_time);
+    wait_frames(1, 200);
+    stop_and_idle(1000);
+    drain();
+    watch_flags = 1'b1;
+    sweep_clears(FLAG_RECAL);
+    watch_flags = 1'b0;
+    link_mask   = 4'hF;
+  endtask
+
   // DEBUG TRACE
   bit debug = 1'b0;
   logic [2:0] debug_mode = '0;
@@ -1026,6 +1370,9 @@ module tb_link_rx_group;
       "ring_resets":    test_ring_resets();
       "masked_link":    test_masked_link();
       "upsets":         test_upsets();
+      "relock_clear":   test_relock_clear();
+      "cut_clear":      test_cut_clear();
+      "recal_clear":    test_recal_clear();
       default:          fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d frames checked, %0d stopped, %0d with gaps, worst lock %0.2f us",
