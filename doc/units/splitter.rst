@@ -770,6 +770,13 @@ behavioural engines and a behavioural stitcher. It checks:
    * - ``drop_burst``
      - the core reset held while the writer takes eight frames, which the splitter then
        counts from one gap in frame numbers
+   * - ``drop_burst_core_reset``
+     - a gap of 40 frame numbers, then a core reset at each of 17 offsets from a drop
+       pulse, two of them while a pulse is in its register. The pulses must equal the gap
+   * - ``held_core_reset_twice``
+     - 20 frames held at a core reset, 3 more held at a second reset during their
+       count-out, and a third reset 0 to 4 cycles after the splitter is up again. Exactly
+       23 frames must be counted as held
    * - ``tc_dispatch_cut_frame``
      - an SRAM reset while a chunk read is sent and held by a busy channel, so the rewind
        must give its buffer and slot back
@@ -777,8 +784,8 @@ behavioural engines and a behavioural stitcher. It checks:
      - output paused until frames are denied, a double error in an SRAM word
    * - ``upset``
      - one bit of one copy of every protected register class (including the record latches,
-       the record RAM request, the two queue heads, the command landing register and the
-       intake ready flags), queue entry and record RAM word, every 300 to
+       the record RAM request, the two queue heads, the command landing register, the
+       intake ready flags and the drop counts), queue entry and record RAM word, every 300 to
        1,500 cycles during traffic
    * - ``tc_*``
      - the directed tests of the protocol note that concern this unit, under their names

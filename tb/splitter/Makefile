@@ -14,7 +14,8 @@ VFLAGS  := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal --assert -DSIMU
 # CI runs shorten the SRAM fill. The full runs use the whole 1M words.
 CI_FILL := 4096
 
-CI_TESTS   := smoke mixed rate stop_backlog sram_reset core_reset drop_burst ingest_reset core_down_discards \
+CI_TESTS   := smoke mixed rate stop_backlog sram_reset core_reset drop_burst drop_burst_core_reset \
+              held_core_reset_twice ingest_reset core_down_discards \
               ingest_reset_backlog pause double_error \
               tc_slot_grant_channel_of_oldest tc_slot_free_after_last_data tc_slot_reset_during_read \
               tc_slot_lock_loss_filler tc_slot_early_close_then_open tc_slot_lost_before_listing \

@@ -415,21 +415,24 @@ module tb_splitter;
         end
       end
       if (dut.scheduler.view.step == STEP_DROP) listed.delete();
-      // Drop pulses are paced for the register bus counters, which take six in 64 cycles.
-      if (frame_drop_sram_reset) begin
-        if (core_cycle - sram_drop_cycle < 16)
-          fail($sformatf("SRAM reset drops %0d cycles apart", core_cycle - sram_drop_cycle));
-        sram_drop_cycle = core_cycle;
-        drop_sram_count++;
-      end
-      if (frame_drop_core_held) begin
-        if (core_cycle - held_drop_cycle < 16)
-          fail($sformatf("held frame drops %0d cycles apart", core_cycle - held_drop_cycle));
-        held_drop_cycle = core_cycle;
-        drop_held_count++;
-      end
     end else begin
       listed.delete();
+    end
+
+    // Drop pulses are paced for the register bus counters, which take six in 64 cycles.
+    // They are counted in reset too, because a pulse registered as a core reset asserts
+    // must still reach the counter.
+    if (frame_drop_sram_reset) begin
+      if (core_cycle - sram_drop_cycle < 16)
+        fail($sformatf("SRAM reset drops %0d cycles apart", core_cycle - sram_drop_cycle));
+      sram_drop_cycle = core_cycle;
+      drop_sram_count++;
+    end
+    if (frame_drop_core_held) begin
+      if (core_cycle - held_drop_cycle < 16)
+        fail($sformatf("held frame drops %0d cycles apart", core_cycle - held_drop_cycle));
+      held_drop_cycle = core_cycle;
+      drop_held_count++;
     end
   end
 
@@ -494,8 +497,13 @@ module tb_splitter;
   int announced_order[$];
   int intake_order[$];
 
+  longint frames_announced;
+
   always @(posedge ingest_clk)
-    if (ev_in_valid && ev_in_ready && ev_in_data[31:30] == EVENT_OPEN) announced_order.push_back(current_frame);
+    if (ev_in_valid && ev_in_ready && ev_in_data[31:30] == EVENT_OPEN) begin
+      announced_order.push_back(current_frame);
+      frames_announced++;
+    end
 
   always @(posedge sram_clk)
     if (sram_rst) intake_order.delete();
@@ -1074,6 +1082,229 @@ module tb_splitter;
       if (!frames[frame].output_done) fail($sformatf("frame %0d after the core reset was not sent", frame));
   endtask
 
+  // FRAME TALLY
+  // Every frame the writer takes must be sent or counted exactly once, on one of the ports.
+  typedef struct {
+    longint taken, sent, denied, writer_core, held, sram;
+  } tally_t;
+
+  function automatic tally_t tally_now();
+    tally_t tally;
+    tally.taken       = frames_taken;
+    tally.sent        = frames_output;
+    tally.denied      = drop_slot_count;
+    tally.writer_core = drop_core_count;
+    tally.held        = drop_held_count;
+    tally.sram        = drop_sram_count;
+    return tally;
+  endfunction
+
+  task automatic check_tally(input string label, input tally_t start);
+    tally_t now;
+    longint taken, counted;
+    now     = tally_now();
+    taken   = now.taken - start.taken;
+    counted = (now.sent - start.sent) + (now.denied - start.denied) + (now.writer_core - start.writer_core)
+            + (now.held - start.held) + (now.sram - start.sram);
+    if (taken != counted)
+      fail($sformatf("%s: %0d frames taken, %0d sent, %0d denied, %0d on frame_drop_core_reset, %0d on frame_drop_core_held, %0d on frame_drop_sram_reset",
+                     label, taken, now.sent - start.sent, now.denied - start.denied,
+                     now.writer_core - start.writer_core, now.held - start.held, now.sram - start.sram));
+  endtask
+
+  task automatic core_reset_pulse();
+    core_hold = 1'b1;
+    #(100ns);
+    core_hold = 1'b0;
+  endtask
+
+  task automatic wait_connected();
+    for (int cycle = 0; cycle < 100_000; cycle++) begin
+      if (dut.writer.view.connected) return;
+      @(posedge sram_clk);
+    end
+    fail("the writer did not connect to the splitter after a core reset");
+  endtask
+
+  // The sweeps below act just after a core_clk edge, so the reset asserts in the cycle
+  // that edge starts.
+  task automatic wait_sram_drop_registered();
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(posedge core_clk);
+      #1ns;
+      if (frame_drop_sram_reset) return;
+    end
+    fail("no frame_drop_sram_reset pulse within 200 cycles during a count-out");
+  endtask
+
+  task automatic wait_splitter_up();
+    for (int cycle = 0; cycle < 100_000; cycle++) begin
+      @(posedge core_clk);
+      #1ns;
+      if (dut.scheduler.view.up) return;
+    end
+    fail("the splitter did not come up after a core reset");
+  endtask
+
+  // A gap in frame numbers counted out during a core reset. Each pass discards a gap of
+  // frames while the splitter is down, sends one frame whose request carries the gap and
+  // asserts the core reset 0 to 16 cycles after a drop pulse is registered. This covers
+  // every cycle of the 16-cycle pace, and twice the cycle in which the pulse is in its
+  // register. Every gap must come out in full.
+  task automatic test_drop_burst_core_reset();
+    int gap_frames = 40;
+    int in_flight  = 0;                   // resets asserted with a pulse in its register
+    coding_extra = 0;
+    source_run   = 1'b1;
+
+    // Sent back to back, some of the frames find the event queue full and are given up
+    // unnumbered, so the gap would fall short.
+    source_gap = 2;
+    for (int offset = 0; offset <= 16; offset++) begin
+      tally_t start;
+      longint discarded, gap, pulses, waited;
+      int     carrier;
+      start     = tally_now();
+      discarded = frames_unannounced;
+
+      // Frames discarded while the splitter is down
+      core_hold = 1'b1;
+      for (int index = 0; index < gap_frames; index++) add_frame(4'h1, 1);
+      waited = 0;
+      while (!(frame_queue.size() == 0 && !frame_open && frames_taken == frames_announced && dut.writer.view.idle)
+             && waited < 200_000) begin
+        @(posedge sram_clk);
+        waited++;
+      end
+      core_hold = 1'b0;
+      gap = frames_unannounced - discarded;
+      if (gap != gap_frames) fail($sformatf("%0d frames discarded while the splitter was down, expected %0d", gap, gap_frames));
+
+      // Request that carries the gap
+      wait_connected();
+      add_frame(4'h1, 1);
+      carrier = frames_made;
+      waited  = 0;
+      while (!frames[carrier].output_done && waited < 100_000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!frames[carrier].output_done) fail($sformatf("frame %0d after the gap was not sent", carrier));
+
+      // Core reset in the count-out
+      wait_sram_drop_registered();
+      repeat (offset) @(posedge core_clk);
+      if (offset > 0) #1ns;
+      pulses = drop_sram_count - start.sram;
+      $display("core reset %0d cycles after a drop pulse, %0d of %0d frames counted out, pulse in its register %0b",
+               offset, pulses, gap, frame_drop_sram_reset);
+      if (pulses + 1 >= gap) fail($sformatf("count-out of %0d frames nearly over at the core reset", gap));
+      if (frame_drop_sram_reset) in_flight++;
+      core_reset_pulse();
+
+      // Rest of the count-out
+      waited = 0;
+      while (drop_sram_count - start.sram < gap && waited < 16 * gap + 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      repeat (64) @(posedge core_clk);
+      pulses = drop_sram_count - start.sram;
+      if (pulses != gap)
+        fail($sformatf("core reset %0d cycles after a drop pulse: %0d frame_drop_sram_reset pulses for a gap of %0d frame numbers",
+                       offset, pulses, gap));
+      check_tally($sformatf("core reset %0d cycles after a drop pulse", offset), start);
+    end
+    if (in_flight == 0) fail("no core reset was asserted while a frame_drop_sram_reset pulse was in its register");
+    wait_until_quiet(4_000_000);
+    account(AFTER_CORE_RESET);
+  endtask
+
+  // Frames written whole and held by a paused output, so they are still in the splitter at
+  // a core reset.
+  task automatic hold_frames(input int count, output int held);
+    longint granted, denied, waited;
+    granted = accepted_count;
+    denied  = drop_slot_count;
+    for (int index = 0; index < count; index++) add_frame(4'h1, 1);
+    waited = 0;
+    while (!((accepted_count - granted) + (drop_slot_count - denied) == count && dut.writer.view.idle
+             && longint'(dut.scheduler.held_now) == accepted_count - granted)
+           && waited < 200_000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    held = int'(dut.scheduler.held_now);
+    if (held != count)
+      fail($sformatf("splitter holds %0d frames written whole, %0d granted and %0d denied of %0d sent",
+                     held, accepted_count - granted, drop_slot_count - denied, count));
+  endtask
+
+  // Frames held at a core reset, more held at a second core reset while the first are still
+  // counted out, and a third core reset 0 to 4 cycles after the splitter is up again. The
+  // frames of both resets must be counted once each on frame_drop_core_held.
+  task automatic test_held_core_reset_twice();
+    coding_extra = 0;
+    source_run   = 1'b1;
+    for (int offset = 0; offset <= 4; offset++) begin
+      tally_t start;
+      longint pulses, waited;
+      int     first_held, second_held, expected;
+      start        = tally_now();
+      output_pause = 1'b1;
+
+      // First reset
+      // The frames are spaced so that every one is granted. Closer together, some are
+      // denied while three frames are listed and the only free slot is on the oldest's
+      // channel.
+      source_gap = 16;
+      hold_frames(20, first_held);
+      core_reset_pulse();
+      wait_connected();
+
+      // Second reset during the count-out
+      source_gap = 2;
+      hold_frames(3, second_held);
+      pulses = drop_held_count - start.held;
+      $display("second core reset with %0d of %0d held frames counted out and %0d more held", pulses, first_held,
+               second_held);
+      if (pulses >= first_held)
+        fail($sformatf("count-out of %0d held frames over before the second core reset", first_held));
+      core_reset_pulse();
+
+      // Third reset just after the splitter is up
+      wait_splitter_up();
+      repeat (offset) @(posedge core_clk);
+      if (offset > 0) #1ns;
+      $display("third core reset %0d cycles after the splitter came up, held pulse in its register %0b", offset,
+               frame_drop_core_held);
+      core_reset_pulse();
+      output_pause = 1'b0;
+      wait_connected();
+
+      expected = first_held + second_held;
+      waited   = 0;
+      while (drop_held_count - start.held < expected && waited < 16 * expected + 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      repeat (64) @(posedge core_clk);
+      pulses = drop_held_count - start.held;
+      if (pulses != expected)
+        fail($sformatf("third core reset %0d cycles after up: %0d frame_drop_core_held pulses, %0d frames held at the two resets before",
+                       offset, pulses, expected));
+
+      // Traffic after the resets
+      add_frame(4'h3, 64);
+      add_frame(4'h1, 1);
+      wait_until_quiet(2_000_000);
+      for (int frame = frames_made - 1; frame <= frames_made; frame++)
+        if (!frames[frame].output_done) fail($sformatf("frame %0d after the core resets was not sent", frame));
+      check_tally($sformatf("third core reset %0d cycles after up", offset), start);
+    end
+    account(AFTER_CORE_RESET);
+  endtask
+
   // An ingest reset while the writer's channel is held, after the writer has taken a frame's
   // close event and before that frame's last words have left the link buffers. The flush
   // loses those words, and the frame must be cut with its reset flag, never completed with
@@ -1401,9 +1632,10 @@ module tb_splitter;
         dut.scheduler.control_state.upset(copy, $urandom_range($bits(splitter_t) - 1));
       end
       5: begin
-        index = $urandom_range(36);
-        if (index < 32) dut.scheduler.frame_expected.upset(copy, index);
-        else            dut.scheduler.frame_held.upset(copy, index - 32);
+        index = $urandom_range(32 + RECORD_W + $bits(drops_t) - 1);
+        if (index < 32)                 dut.scheduler.frame_expected.upset(copy, index);
+        else if (index < 32 + RECORD_W) dut.scheduler.frame_held.upset(copy, index - 32);
+        else                            dut.scheduler.drop_counts.upset(copy, index - 32 - RECORD_W);
       end
       6: begin
         index = $urandom_range(MESSAGE_W - 1);
@@ -1506,6 +1738,8 @@ module tb_splitter;
       "drop_burst":   test_drop_burst();
       "ingest_reset": test_ingest_reset();
       "core_down_discards":   test_core_down_discards();
+      "drop_burst_core_reset":  test_drop_burst_core_reset();
+      "held_core_reset_twice":  test_held_core_reset_twice();
       "ingest_reset_backlog": test_ingest_reset_backlog();
       "pause":        test_pause();
       "stop_backlog": test_stop_backlog();
