@@ -371,8 +371,8 @@ The frame writer's discard and flush handling, the link ring's write hold, the p
    * - R6-5
      - Frames of 512 periods, a core reset held 100 ms, so 3,906 frame numbers form a gap. The splitter counts the gap out at one frame in 16 cycles (694 µs), and a second core reset 300 µs after the splitter is up loses about 2,220 counts. Counter ``0x05D`` does not say so.
      - low
-     - Open. Keep the gap count through a core reset, clearing it only at the power-up reset, or state the loss in the counter's row.
-     - None
+     - Fixed. The drop counts still to be counted out and their wait are kept through a core reset in a register of their own, cleared only at power-up.
+     - ``tb/top: core_reset_count_out`` (62 refused frames, two core resets in the count-out), ``tb/splitter: drop_burst_core_reset``, ``held_core_reset_twice``
    * - R6-6
      - A core reset while the writer holds a frame. The clock and reset plan said the frames listed in the splitter are counted on ``0x05E``, which read literally counts the writer's frame twice, once by the writer and once as listed.
      - low
@@ -382,6 +382,61 @@ The frame writer's discard and flush handling, the link ring's write hold, the p
      - A link's 16-bit framing-error or lock-loss status count at ``0xFFFF`` takes one more event and wraps to 0. The top level forms counter pulses from a change of the count to a nonzero value, so counters ``0x061`` to ``0x068`` miss one event per wrap.
      - low
      - Open. Saturate the status counts, or also pulse on a change to zero without a clear.
+     - None
+
+Review of the drop count and flag fixes
+---------------------------------------
+
+The frame writer's event check at a flush, the drop counts kept through a core reset and the link flags around a status clear were reviewed from the requirements and the changed text and RTL only, with cases worked by hand. The fixes of R7-1 to R7-4 went into the same change set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R7-1
+     - ``flag_relock`` set from an earlier relock, the host writes ``ACQ_COMMAND`` bit 2, and another link's relock comes in the ingest cycle that takes the clear. With the event taking precedence over the clear, the flag stays high with no edge, and ``IRQ_STATUS`` bit 2 is never set for the second relock.
+     - medium
+     - Fixed. A clear that meets an event takes the flags low for two cycles, and the event sets its flag after that, so its rise reaches the interrupt.
+     - ``tb/link: relock_clear``, ``cut_clear``, ``recal_clear``
+   * - R7-2
+     - An event one cycle before a clear made its flag high for one ``ingest_clk`` cycle (12.5 ns), and an event one cycle after a clear on a set flag made it low for one cycle. Both are shorter than two ``core_clk`` periods, so the level crossing can miss them and the event leaves no interrupt.
+     - medium
+     - Fixed. Every flag level lasts at least two ``ingest_clk`` cycles: a clear in the cycle after a rise acts a cycle later, and events during the two low cycles after a clear are held.
+     - ``tb/link: relock_clear``, ``cut_clear``, ``recal_clear``; ``tb/top: clear_recal``
+   * - R7-3
+     - The splitter's drop pulse registers were cleared by ``core_rst``. A pulse registered on the edge at which a soft core reset is written is cleared before the crossing takes it, while the count has already gone down, so ``0x05D`` ends one short, about once in 16 core resets during a count-out.
+     - medium
+     - Fixed. The pulse registers are cleared only at power-up and take no pulse while ``core_rst`` is asserted, the term that holds the counts.
+     - ``tb/splitter: drop_burst_core_reset`` (a core reset at 17 offsets from a drop pulse), ``held_core_reset_twice`` (a third core reset 0 to 4 cycles after the splitter is up)
+   * - R7-4
+     - A core reset asserted in the cycle after the splitter comes up and adds the frames held at the last reset to its count. The count of frames held still holds them, because it loads only once the splitter is up, so the next time up adds them again and ``0x05E`` counts them twice.
+     - low
+     - Fixed. The count of frames held is emptied in the cycle it is added.
+     - ``tb/splitter: held_core_reset_twice``
+   * - R7-5
+     - The count of frames held follows the scheduler a cycle late, so a frame closed on the last edge before a core reset asserts is in neither the count nor any other, and is counted nowhere.
+     - low
+     - Open, stated in the splitter note. Taking the count from the scheduler's next state would put a subtraction behind the scheduler's next-state logic, on ``core_clk``'s critical paths.
+     - None
+   * - R7-6
+     - The hold of the drop counts, like those of the expected frame number and the frames held, selects with ``core_rst``, whose assertion from a PLL lock loss is asynchronous. A reset asserted in the setup window of an edge at which the count changes can load a mixture of old and new bits into all three copies, since they share one next value.
+     - low
+     - Open. Take the hold from a copy of the reset that asserts synchronously.
+     - None
+   * - R7-7
+     - An upset in the drop count register while ``core_rst`` is asserted is repaired, but the splitter's mismatch output is held in reset, so the disagreement is not counted on ``0x055``. The same holds for the expected frame number and the frames held.
+     - low
+     - Open.
+     - None
+   * - R7-8
+     - Text: the scheduler state was given as 186 bits (190 in the RTL, and 211 against 215 before), the splitter's bit total was not updated, the host interface's Counters section said a core reset loses none of a count-out while R7-3 lost one, the note said frames held at a second core reset are added while R7-4 counted them twice, the host interface had no row for a clear meeting a flag event, and the note said an open event held at the flush is dropped where one already taken opens a frame.
+     - low
+     - Text fixed, with R7-3 and R7-4 fixed in the RTL.
      - None
 
 Findings from verification and implementation
@@ -443,3 +498,8 @@ These came from running the checks on the design, not from reading the plan.
      - high
      - The writer ends no frame in its set-up cycle.
      - ``tb/splitter: core_down_discards``; ``tb/top: refused_fill``, ``refused_sram_reset``, ``fill_end_open``, ``core_reset_open``
+   * - V-10
+     - Events of one flag in two consecutive ingest cycles, the first rising the flag and the second in the cycle of a status clear. The clear waits a cycle for the rise to last two cycles, and the second event, in the clear's cycle, was neither kept in the flag nor held for after the clear, so the flag ended low.
+     - medium
+     - Events from the clear's cycle on are held while the clear waits, and set their flags after the two low cycles.
+     - ``tb/link: relock_twice_clear``

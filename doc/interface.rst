@@ -533,7 +533,7 @@ Where requests meet
    * - ``ACQ_COMMAND`` bit 2 and a lock loss or bad framing word of a link in the cycle the clear reaches the link group
      - The link's status count restarts at 1, and the event is counted once in its counter (``0x061`` to ``0x068``).
    * - ``ACQ_COMMAND`` bit 2 and a spread, recalibration, relock or cut event within a cycle of the clear reaching the link group
-     - Every flag stays at each level for two ``ingest_clk`` cycles. An event in the cycle before the clear gives a rise that the interrupt sees, and the clear acts a cycle late. An event in the clear's cycle or the cycle after it sets its flag again once the flags have been low for two cycles, and its rise sets the interrupt source.
+     - Every flag stays at each level for two ``ingest_clk`` cycles. An event in the cycle before the clear gives a rise that the interrupt sees, and the clear acts a cycle late. An event from the clear's cycle until the flags have been low for two cycles sets its flag after that, and its rise sets the interrupt source.
    * - Host clear of an ``IRQ_STATUS`` bit and a new event of that source in the same cycle
      - The bit stays set. So does it for an event in the cycle before the clear.
    * - ``LOG_CONTROL`` clear and a new log entry chosen in the cycle the clear acts

@@ -301,9 +301,8 @@ Errors and flags
 The four flags are sticky until ``status_clear`` and cross to ``core_clk`` as levels, whose
 rising edges set the interrupt. Each level therefore lasts at least two ``ingest_clk``
 cycles, longer than two ``core_clk`` periods. A clear that comes in the cycle after a flag
-rose acts a cycle later. Events in a clear's cycle and in the cycle after it are held and
-set their flags once the flags have been low for two cycles, so each of them gives a
-rising edge. A clear in the cycle after a cut can leave ``flag_cut`` clear while
+rose acts a cycle later. Events from a clear's cycle until the flags have been low for two
+cycles are held and then set their flags, so each of them gives a rising edge. A clear in the cycle after a cut can leave ``flag_cut`` clear while
 ``cut_count`` counts the cut after its restart.
 
 Resets
@@ -564,8 +563,15 @@ sample clock edges less its sample index, and it must not change within a test.
        receivers and the acquisition control (1,854 upsets) during frames, exactly one
        ``ingest_mismatch`` pulse for each register upset, no lock loss, framing error, gap,
        cut or changed sample
+   * - ``relock_clear``, ``cut_clear``, ``recal_clear``, ``relock_twice_clear``
+     - status clear
+     - a clear at every offset from 3 cycles before to 3 cycles after a relock, cut or
+       recalibration, with the flag low and set; two relocks 1 to 3 cycles apart, and a
+       relock and a cut in adjacent cycles, with the clear around both. Every flag level
+       lasts two cycles or more, the flag ends set when an event came at or after the
+       clear, and such an event gives a rising edge after it
 
-``make -C tb/link test`` runs the twelve tests short, built with ``FAULT_INJECT``, and an
+``make -C tb/link test`` runs the sixteen tests short, built with ``FAULT_INJECT``, and an
 exhaustive check of the calibration arithmetic (``link_math``), ``make -C tb/link full``
 runs the long versions and ``make -C tb/link mutants`` builds copies of the RTL with the
 planted faults listed in ``tb/link/mutants.txt``, each of which its named test must catch.

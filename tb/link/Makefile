@@ -22,7 +22,7 @@ SIM   := $(BUILD)/Vtb_link_rx_group
 MATH  := $(BUILD)/Vtb_link_math
 
 CI_TESTS   := wrap_cycles wrap_steps phase_sweep stop_mid_frame framing_errors dropout quarter_spread deskew resets \
-              ring_resets masked_link upsets relock_clear cut_clear recal_clear
+              ring_resets masked_link upsets relock_clear cut_clear recal_clear relock_twice_clear
 FULL_TESTS := $(CI_TESTS)
 
 .PHONY: test full lint build clean

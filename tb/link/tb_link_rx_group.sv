@@ -1255,16 +1255,37 @@ module tb_link_rx_group;
     clear_point(flag, 1'b1, 1'b0, 0);
   endtask
 
-  // Relock pulses of link 0 come from its receiver's control register while frames run.
-  task automatic test_relock_clear();
+  // SET-UP
+  // Four links at one phase with frames of 200 periods running. With time_calibration the
+  // start also gives the delay from the alignment of the last link to the calibration.
+  task automatic start_flag_test(input bit time_calibration);
     time lock_time;
     set_common(3000, 0);
     for (int link = 0; link < 4; link++) set_phase(link, 2000);
     frame_length = 20'd200;
     power_up();
-    pulse_start();
+
+    if (time_calibration) begin
+      start_aligned(1'b0);
+      for (int step = 1; step < 32 && recal_delay < 0; step++) begin
+        @(negedge ingest_clk);
+        if (cal_valid) recal_delay = step - 1;
+      end
+      $display("[%0t ps] calibration %0d cycles after the last link aligned", $time, recal_delay);
+      if (recal_delay < 0) fail("no calibration within 32 cycles of the alignment");
+      else if (recal_delay < 4)
+        fail($sformatf("calibration %0d cycles after the alignment, too soon to clear before it", recal_delay));
+    end else begin
+      pulse_start();
+    end
+
     wait_locked(4'hF, 3000, lock_time);
     wait_frames(1, 200);
+  endtask
+
+  // Relock pulses of link 0 come from its receiver's control register while frames run.
+  task automatic test_relock_clear();
+    start_flag_test(1'b0);
     watch_flags = 1'b1;
     sweep_clears(FLAG_RELOCK);
     watch_flags = 1'b0;
@@ -1275,14 +1296,7 @@ module tb_link_rx_group;
 
   // Cuts come from a full event queue, one a frame of a single period.
   task automatic test_cut_clear();
-    time lock_time;
-    set_common(3000, 0);
-    for (int link = 0; link < 4; link++) set_phase(link, 2000);
-    frame_length = 20'd200;
-    power_up();
-    pulse_start();
-    wait_locked(4'hF, 3000, lock_time);
-    wait_frames(1, 200);
+    start_flag_test(1'b0);
     frame_length = 20'd8;
     watch_flags  = 1'b1;
     fill_events();
@@ -1298,28 +1312,199 @@ module tb_link_rx_group;
   // recalibrates. The first calibration after power-up raises no flag and gives the delay
   // from the alignment of the last link to the calibration.
   task automatic test_recal_clear();
-    time lock_time;
-    set_common(3000, 0);
-    for (int link = 0; link < 4; link++) set_phase(link, 2000);
-    frame_length = 20'd200;
-    power_up();
-    start_aligned(1'b0);
-    for (int step = 1; step < 32 && recal_delay < 0; step++) begin
-      @(negedge ingest_clk);
-      if (cal_valid) recal_delay = step - 1;
-    end
-    $display("[%0t ps] calibration %0d cycles after the last link aligned", $time, recal_delay);
-    if (recal_delay < 0) fail("no calibration within 32 cycles of the alignment");
-    else if (recal_delay < 4) fail($sformatf("calibration %0d cycles after the alignment, too soon to clear before it",
-                                             recal_delay));
-    wait_locked(4'hF, 3000, lock_time);
-    wait_frames(1, 200);
+    start_flag_test(1'b1);
     stop_and_idle(1000);
     drain();
     watch_flags = 1'b1;
     sweep_clears(FLAG_RECAL);
     watch_flags = 1'b0;
     link_mask   = 4'hF;
+  endtask
+
+  // TWO EVENTS
+  // Two events k cycles apart with the flags low before, and a clear from the cycle before
+  // the first event to two cycles after the second. A cut is placed only four cycles ahead,
+  // so it is paired with a relock in the next cycle or the one before.
+  logic relock_trace [TRACE_LENGTH];
+
+  function automatic string pair_clear_name(input int spacing, input int offset);
+    if (offset < 0)        return {"clear ", cycle_count(-offset), " before the first"};
+    if (offset == 0)       return "clear in the first event's cycle";
+    if (offset < spacing)  return {"clear ", cycle_count(offset), " after the first"};
+    if (offset == spacing) return "clear in the second event's cycle";
+    return {"clear ", cycle_count(offset - spacing), " after the second"};
+  endfunction
+
+  function automatic string events_text(input int first_at, input int last_at);
+    if (first_at < 0)        return "no event";
+    if (first_at == last_at) return $sformatf("event in cycle %0d", first_at);
+    return $sformatf("events in cycles %0d and %0d", first_at, last_at);
+  endfunction
+
+  // An event at or after the clear leaves a rise after the clear and the flag set. Earlier
+  // events raise the flag before the clear and leave it low.
+  function automatic void judge_events(input int flag, input int first_at, input int last_at, input int clear_at,
+                                       input int length);
+    bit expected;
+    bit rose_after_clear;
+    bit rose_after_first;
+    int falls;
+    expected         = first_at >= 0 && last_at >= clear_at;
+    rose_after_clear = 1'b0;
+    rose_after_first = 1'b0;
+    falls            = 0;
+    if (trace[0][flag]) fail($sformatf("%s: %s is set in the first cycle", point_name, flag_name[flag]));
+
+    for (int step = 1; step < length; step++) begin
+      if (!trace[step - 1][flag] && trace[step][flag]) begin
+        if (first_at < 0 || step <= first_at)
+          fail($sformatf("%s: %s rose in cycle %0d with no event before it (first event in cycle %0d)", point_name,
+                         flag_name[flag], step, first_at));
+        if (step > clear_at) rose_after_clear = 1'b1;
+        if (first_at >= 0 && step > first_at) rose_after_first = 1'b1;
+      end
+      if (trace[step - 1][flag] && !trace[step][flag]) begin
+        falls++;
+        if (step <= clear_at)
+          fail($sformatf("%s: %s fell in cycle %0d before the clear in cycle %0d", point_name, flag_name[flag],
+                         step, clear_at));
+        else if (falls > 1)
+          fail($sformatf("%s: %s fell again in cycle %0d after one clear in cycle %0d", point_name,
+                         flag_name[flag], step, clear_at));
+      end
+    end
+
+    if (expected && !rose_after_clear)
+      fail($sformatf("%s: event in cycle %0d, at or after the clear in cycle %0d, gave %s no rising edge after it",
+                     point_name, last_at, clear_at, flag_name[flag]));
+    if (first_at >= 0 && first_at < clear_at && !rose_after_first)
+      fail($sformatf("%s: event in cycle %0d, before the clear in cycle %0d, gave %s no rising edge", point_name,
+                     first_at, clear_at, flag_name[flag]));
+    if (trace[length - 1][flag] != expected)
+      fail($sformatf("%s: %s ends %s, expected %s (%s, clear in cycle %0d)", point_name, flag_name[flag],
+                     trace[length - 1][flag] ? "set" : "low", expected ? "set" : "low",
+                     events_text(first_at, last_at), clear_at));
+  endfunction
+
+  task automatic pair_point(input int first_flag, input int second_flag, input int spacing, input int offset);
+    int    event_flag [2];
+    int    event_at [2];
+    int    clear_at;
+    int    cut_at;
+    int    length;
+    int    errors_before;
+    bit    with_cut;
+    string levels;
+    event_flag = '{first_flag, second_flag};
+    event_at   = '{-1, -1};
+    with_cut   = first_flag == FLAG_CUT || second_flag == FLAG_CUT;
+    clear_at   = -1;
+    cut_at     = -1;
+    length     = 0;
+    if (first_flag == second_flag)
+      point_name = $sformatf("%s twice %s apart", flag_name[first_flag], cycle_count(spacing));
+    else
+      point_name = $sformatf("%s then %s %s later", flag_name[first_flag], flag_name[second_flag],
+                             cycle_count(spacing));
+    point_name = {point_name, ", ", pair_clear_name(spacing, offset)};
+    prepare_flag(first_flag, 1'b0);
+
+    @(negedge ingest_clk);
+    if (with_cut) begin
+      events_allowed = 1;
+    end else begin
+      event_at = '{4, 4 + spacing};
+      clear_at = 4 + offset;
+    end
+
+    errors_before = errors;
+    for (int step = 0; step < TRACE_LENGTH; step++) begin
+      if (step != 0) @(negedge ingest_clk);
+      trace[step]        = flags_now();
+      marker[step]       = dut.control.current.count_cut;
+      relock_trace[step] = dut.relock_edge[0];
+      // The open event pushed in this cycle fills the queue, so the cut comes four cycles on.
+      if (with_cut && cut_at < 0 && dut.event_valid && dut.event_ready && dut.event_data[31:30] == 2'b01) begin
+        cut_at   = step + 4;
+        if (first_flag == FLAG_CUT) event_at = '{cut_at, cut_at + spacing};
+        else                        event_at = '{cut_at - spacing, cut_at};
+        clear_at = event_at[0] + offset;
+      end
+      status_clear = (step == clear_at);
+      for (int index = 0; index < 2; index++)
+        if (event_flag[index] == FLAG_RELOCK && step == event_at[index] - 1) relock_next_cycle();
+      if (clear_at >= 0 && step >= clear_at + 12 && step >= event_at[1] + 12) begin
+        length = step + 1;
+        break;
+      end
+    end
+    status_clear = 1'b0;
+
+    if (length == 0) begin
+      fail($sformatf("%s: no event within %0d cycles", point_name, TRACE_LENGTH));
+    end else begin
+      for (int flag = 0; flag < 4; flag++) begin
+        int first_at;
+        int last_at;
+        first_at = -1;
+        last_at  = -1;
+        for (int index = 0; index < 2; index++)
+          if (event_flag[index] == flag) begin
+            if (first_at < 0) first_at = event_at[index];
+            last_at = event_at[index];
+          end
+        judge_events(flag, first_at, last_at, clear_at, length);
+      end
+
+      // EVENT PLACEMENT
+      for (int step = 0; step < length; step++) begin
+        bit relock_expected;
+        relock_expected = (event_flag[0] == FLAG_RELOCK && step == event_at[0])
+                          || (event_flag[1] == FLAG_RELOCK && step == event_at[1]);
+        if (relock_trace[step] != relock_expected)
+          fail($sformatf("%s: link 0 relock_edge %b in cycle %0d, relock events expected in cycles %0d and %0d",
+                         point_name, relock_trace[step], step, event_at[0], event_at[1]));
+        if (marker[step] != (with_cut && step == cut_at + 1))
+          fail($sformatf("%s: cut counter pulse %b in cycle %0d, cut expected in cycle %0d", point_name,
+                         marker[step], step, cut_at));
+      end
+
+      // A cut in the cycle before the clear may be counted either way.
+      if (with_cut && clear_at <= cut_at && cut_count != 16'd1)
+        fail($sformatf("%s: cut_count %0d, expected 1 (cut in cycle %0d, clear in cycle %0d)", point_name,
+                       cut_count, cut_at, clear_at));
+      if (with_cut && clear_at >= cut_at + 2 && cut_count != 16'd0)
+        fail($sformatf("%s: cut_count %0d, expected 0 (cut in cycle %0d, clear in cycle %0d)", point_name,
+                       cut_count, cut_at, clear_at));
+    end
+    if (errors != errors_before || debug) begin
+      for (int flag = 0; flag < 4; flag++) begin
+        levels = "";
+        for (int step = 0; step < length; step++) levels = {levels, trace[step][flag] ? "1" : "0"};
+        $display("%s: %s from cycle 0 %s, events in cycles %0d and %0d, clear in cycle %0d", point_name,
+                 flag_name[flag], levels, event_at[0], event_at[1], clear_at);
+      end
+    end
+
+    if (with_cut) fill_events();
+  endtask
+
+  task automatic test_relock_twice_clear();
+    start_flag_test(1'b0);
+    watch_flags = 1'b1;
+    for (int spacing = 1; spacing <= 3; spacing++)
+      for (int offset = -1; offset <= spacing + 2; offset++) pair_point(FLAG_RELOCK, FLAG_RELOCK, spacing, offset);
+
+    // Relock and cut in adjacent cycles
+    frame_length = 20'd8;
+    fill_events();
+    for (int offset = -1; offset <= 3; offset++) pair_point(FLAG_RELOCK, FLAG_CUT, 1, offset);
+    for (int offset = -1; offset <= 3; offset++) pair_point(FLAG_CUT, FLAG_RELOCK, 1, offset);
+    watch_flags = 1'b0;
+    events_held = 1'b0;
+    wait_frames(2, 200);
+    stop_and_idle(1000);
+    drain();
   endtask
 
   // DEBUG TRACE
@@ -1373,6 +1558,7 @@ module tb_link_rx_group;
       "relock_clear":   test_relock_clear();
       "cut_clear":      test_cut_clear();
       "recal_clear":    test_recal_clear();
+      "relock_twice_clear": test_relock_twice_clear();
       default:          fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d frames checked, %0d stopped, %0d with gaps, worst lock %0.2f us",
