@@ -1,6 +1,31 @@
 Top-level testbench findings
 ============================
 
+Faults after the port fixes, 2026-12-24
+---------------------------------------
+
+Three new runs drive the cases of the last faults found from the pins: an ingest reset at the first open of an acquisition, two core resets during the count-out of refused frames, and a link status clear swept across a recalibration. Each failed on the RTL of commit ``6c43e47`` and passes on commit ``021b252``. ``make -C tb/top test JOBS=6`` passed all 27 runs and both negative checks in 5 min 50 s, on the RTL of ``021b252``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (``6c43e47``)
+     - Cause and fix
+   * - ``ingest_reset_open``
+     - six frames of 691 periods on mask ``0xF`` sent from old slot contents, ``chunk 0 (link 0) has 0 of its 512 words written since the frame's SLOT_REQUEST``, ECC flags and the double-error interrupt from words past the CI fill
+     - the writer's registered event check still held in the cycle the intake dropped an open event at the flush, so the frame was taken and set up from the next word, an old close event; the decisions now skip that cycle
+   * - ``core_reset_count_out``
+     - ``0x05D`` reads 5 for 62 refused frames, 57 frames still to be counted at the second core reset
+     - the counts still to be counted out were scheduler state that a core reset clears; they are now kept through a core reset in a register of their own, and the drop pulse registers no longer lose a pulse as the reset asserts
+   * - ``clear_recal``
+     - in the 6 of 31 starts whose clear met the recalibration, ``IRQ_STATUS`` reads ``0x00`` and ``0x020`` bit 13 is clear
+     - the clear overrode a flag set in its cycle; events around a clear are now held so that every flag level lasts two ``ingest_clk`` cycles and every event after the clear rises its flag
+
+The checker of ``ingest_reset_open`` also compares every period a frame claims with the words an SRAM controller wrote for it, and takes one mask and length for each acquisition. ``core_reset_count_out`` allows one frame for each core reset in its totals, the message in flight at a core reset that the host interface's ``0x05E`` row names. ``clear_recal`` decodes no frames, because its link mask changes at every start.
+
+Not run: ``make -C tb/top full`` and the netlist smoke test.
+
 Faults at the ports, 2026-12-23
 -------------------------------
 
