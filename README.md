@@ -44,7 +44,7 @@ Other commands:
 
 ## Status
 
-The figures below come from the runs recorded under `runs/`, each named with its record. The whole-design figures are those of `runs/full/2026-12-23`: the RTL of commit `112c578`, synthesized once, routed on four seeds without the floorplan, and placed on four seeds with the copy bands, which did not route. `python3 scripts/ci.py`, the test command that `.ci/run` calls, passed all 15 stages on a clean export of commit `b023a64` with an empty home folder in 12 min 37 s (`.ci/run`), while four place-and-route runs used other cores. The commits after it change only documents and run records. The out-of-context figures come from the unit runs named with them, on the RTL of earlier commits, and were not repeated on commit `112c578`.
+The figures below come from the runs recorded under `runs/`, each named with its record. The whole-design figures are those of `runs/full/2026-12-24`: the RTL of commit `021b252`, synthesized once, routed on four seeds without the floorplan, and placed on one seed with the copy bands and not routed. `python3 scripts/ci.py`, the test command that `.ci/run` calls, passed all 15 stages on a clean export of commit `c1c97be` with an empty home folder in 13 min 33 s (`.ci/run`), while four place-and-route runs used other cores. The commits after it change only documents and run records. The out-of-context figures come from the unit runs named with them, on the RTL of earlier commits, and were not repeated on commit `021b252`.
 
 Met:
 
@@ -52,28 +52,28 @@ Met:
 - The bit-exact model decodes every generated scene class at full 4 MB frames with a matching CRC, and its 481 tests pass. Compression ratios range from 1.54 (terrain) to 3.73 (saturated), and random data goes raw (`runs/model/compression.rst`).
 - The Murphi models of the three protocols pass, and all 18 broken variants are caught (`runs/murphi/README.md`).
 - Every unit is built at full size and passes its own testbench, with planted faults that each testbench must catch, and with upset injection in every class of protected register and RAM word except the SRAM controller's registers (known issue 11).
-- The whole chain runs end to end at full width in the top-level testbench on the real pins: four links with lane skew, phase drift, stops and restarts, dropouts and framing errors, two SRAM models, six engines, the mass memory with flow control and the SPI host. The captured stream decodes bit-exact with the model, CRC included, in all 20 stream runs of the CI set, among them every domain reset alone, the review findings DR-1, DR-5 and DR-8, refused and discarded frames around the SRAM fill and resets, core and ingest resets at frame starts, link resets at every ring position, zero-period frames, and link status clears against framing errors and lock losses (`runs/top/record.rst`). Four power-up sequences run from the all-zero state and from three random power-up states give the register values of the register map and identical register reads and outputs at every reference clock edge (CI runs `power_idle`, `power_start`, `power_log` and `power_resets`), and `make -C tb/top xcheck` passes. The registers found to decide an outcome from their power-up value (reset chains and taps, synchronizer stages, compare flags, queue entries) carry their reset value as an initial value, and the toggles and counts of the late clock domains take no event in reset, as the protection primitives document gives under Conventions. Data registers with neither changed no read or output in these runs.
+- The whole chain runs end to end at full width in the top-level testbench on the real pins: four links with lane skew, phase drift, stops and restarts, dropouts and framing errors, two SRAM models, six engines, the mass memory with flow control and the SPI host. The captured stream decodes bit-exact with the model, CRC included, in all 22 stream runs of the CI set, among them every domain reset alone, the review findings DR-1, DR-5 and DR-8, refused and discarded frames around the SRAM fill and resets, core and ingest resets at frame starts, an ingest reset at the first open of an acquisition, two core resets during the count-out of refused frames, link resets at every ring position, zero-period frames, and link status clears against framing errors and lock losses (`runs/top/record.rst`). A further run sweeps a link status clear across a recalibration and finds the interrupt and flag after every start (`clear_recal`). Four power-up sequences run from the all-zero state and from three random power-up states give the register values of the register map and identical register reads and outputs at every reference clock edge (CI runs `power_idle`, `power_start`, `power_log` and `power_resets`), and `make -C tb/top xcheck` passes. The registers found to decide an outcome from their power-up value (reset chains and taps, synchronizer stages, compare flags, queue entries) carry their reset value as an initial value, and the toggles and counts of the late clock domains take no event in reset, as the protection primitives document gives under Conventions. Data registers with neither changed no read or output in these runs.
 - CI plants the faults of `tests/cases/mutants/table.tsv` in copies of the design and constraints; all nine active rows are caught (`doc/mutants.rst`).
-- The three copies of all 740 triplicated registers survive synthesis of the whole design (`runs/full/2026-12-23`).
-- Without the floorplan, the design routes on all four seeds. Seed 1 meets `core_clk` (90.6 MHz), `ingest_clk`, `tx_div_clk`, `ref_clk` and three of the four link clocks, every synchronizer first stage is reached within its bound B1 on seeds 1 and 3, and the routed configurations of seeds 1 and 3 pack into bitstreams when `ecppack` is run by hand (`runs/full/2026-12-23`).
-- With the copy bands, the placement of the whole design legalises on every seed, and the TMR placement check passes on a placement of seed 2: the flip-flops of all 740 protected registers lie in their own copy's band (`runs/full/2026-12-23`). That placement does not route (known issue 1).
+- The three copies of all 741 triplicated registers survive synthesis of the whole design (`runs/full/2026-12-24`).
+- Without the floorplan, the design routes on all four seeds. Every seed meets `ingest_clk` (98.8 to 102.2 MHz) and `ref_clk`, seeds 3 and 4 meet `tx_div_clk`, every synchronizer first stage is reached within its bound B1 on seeds 1 and 2, and the routed configurations of seeds 1 and 2 pack into bitstreams when `ecppack` is run by hand (`runs/full/2026-12-24`).
+- With the copy bands, the placement of the whole design legalises, and the TMR placement check passes on a placement of seed 2: the flip-flops of all 741 protected registers lie in their own copy's band (`runs/full/2026-12-24`). Such a placement does not route (known issue 1).
 - Out of context at a third over their clocks: engine 130.1 to 135.5 MHz and 202.3 to 216.2 MHz against 120 and 200 (`runs/ooc/engine/record.rst`), stitcher 135.1 to 136.7 MHz against 120 (`runs/ooc/stitcher/record.rst`), reorder buffer 125.1 MHz against 120 (`runs/ooc/reorder/record.rst`), SRAM controller with its skid 204.3 to 220.5 MHz against 200 (`runs/ooc/sram/record.rst`), register bus 127.2 MHz against 120 (`runs/ooc/regbus/record.rst`), splitter `core_clk` 131.9 to 135.6 MHz against 120 (`runs/ooc/splitter/record.rst`), link receivers' `ingest_clk` 112.8 to 119.9 MHz against 107 (`runs/ooc/link/record.rst`).
 
-Not met: every clock of the whole design at once (`sram_clk` on every seed); a routed placement with the copies in their bands, so the flow's bitstream and the TMR placement check of a routed design; the splitter's `sram_clk` out of context; the LUT estimates of seven units; the link receivers' block RAM estimate. The known issues below give each with its cause.
+Not met: every clock of the whole design at once (`sram_clk` and `core_clk` on every seed); a routed placement with the copies in their bands, so the flow's bitstream and the TMR placement check of a routed design; the splitter's `sram_clk` out of context; the LUT estimates of seven units; the link receivers' block RAM estimate. The known issues below give each with its cause.
 
 ## Known issues
 
 Every missed target, failing test and part not yet built is listed here with its reason. The design review's own table (`doc/design_review.rst`) gives each review finding, its fix and its test.
 
-1. **No routed placement with the copies in their bands.** The pre-place script places each copy's protected flip-flops, with their paired LUTs and carry chains, in bands of its own and keeps all other flip-flops off them, because the static placer ignores regions while it solves and its legaliser never placed cells bound to sub-boxes (review finding V-6, `doc/floorplan.rst`). Every seed legalises, but the placement carries about twice the wire length of one without bands (1.11 to 1.14 million against 0.55 to 0.61 million in `runs/full/2026-12-23`), and neither nextpnr router has converged on it: after about 40 minutes 217,000 to 220,000 of 287,000 arcs were still unrouted on every seed in that run, and after 70 minutes about 203,000 arcs on the default router and 65,000 overused wires after six iterations of `router2` in `runs/full/2026-12-21-c`. Three attempts have missed: bands centred on another netlist's placement (`runs/full/2026-12-21-c`), the three copies of each bit lined up in their bands (commit `c580b77`, 3% shorter), and bands derived from a placement of the same netlist (`make bands`, `runs/full/2026-12-23`, longer than before). The bands fix a quarter of the cells before the solver starts, and the copies of a bit, a band apart, pull every shared voter and next-state cone across the die. The routed runs without the floorplan fail the TMR placement check, as they must.
-2. **Timing of the whole design.** Without the floorplan (`runs/full/2026-12-23`, RTL of commit `112c578`), `sram_clk` reaches 97.2 to 101.7 MHz against 150 on every seed, `core_clk` 70.5 to 90.6 against 90 (met on seed 1, 88.6 on seed 3), `tx_div_clk` 114.8 to 160.0 against 140 (met on three seeds), `ingest_clk` 84.5 to 100.1 against 80 on every seed, and each link clock misses 160 MHz on one seed at most (seed 1 misses `fe_clk[1]` at 147.9). No seed meets every clock. The worst paths run from reset tap copies and voters that a placement without the bands leaves far from their loads: on seed 1 a copy of the writer's SRAM-domain tap to the SRAM controller's skid (10.29 ns), a copy of link 1's capture tap to its pad register (6.76 ns against 6.25), and the acquisition state's copies (11.84 ns against 12.5). The bands, which would keep each copy together, do not route (issue 1).
+1. **No routed placement with the copies in their bands.** The pre-place script places each copy's protected flip-flops, with their paired LUTs and carry chains, in bands of its own and keeps all other flip-flops off them, because the static placer ignores regions while it solves and its legaliser never placed cells bound to sub-boxes (review finding V-6, `doc/floorplan.rst`). Every seed legalises, but the placement carries about twice the wire length of one without bands (1.11 to 1.14 million against 0.55 to 0.61 million in `runs/full/2026-12-23`, 1.12 million against 0.57 to 0.60 million in `runs/full/2026-12-24`), and neither nextpnr router has converged on it: after about 40 minutes 217,000 to 220,000 of 287,000 arcs were still unrouted on every seed in that run, and after 70 minutes about 203,000 arcs on the default router and 65,000 overused wires after six iterations of `router2` in `runs/full/2026-12-21-c`. Three attempts have missed: bands centred on another netlist's placement (`runs/full/2026-12-21-c`), the three copies of each bit lined up in their bands (commit `c580b77`, 3% shorter), and bands derived from a placement of the same netlist (`make bands`, `runs/full/2026-12-23`, longer than before). The bands fix a quarter of the cells before the solver starts, and the copies of a bit, a band apart, pull every shared voter and next-state cone across the die. The routed runs without the floorplan fail the TMR placement check, as they must.
+2. **Timing of the whole design.** Without the floorplan (`runs/full/2026-12-24`, RTL of commit `021b252`), `sram_clk` reaches 91.2 to 105.6 MHz against 150 on every seed, `core_clk` 74.1 to 81.4 against 90 on every seed, `tx_div_clk` 104.1 to 159.2 against 140 (met on seeds 3 and 4), `ingest_clk` 98.8 to 102.2 against 80 on every seed, and each seed misses one or two of the four link clocks at 160 MHz (the lowest 134.4). No seed meets every clock. In `runs/full/2026-12-23` (commit `112c578`) `core_clk` spread from 70.5 to 90.6 over its four seeds and met on seed 1, so it depends on where the free placement puts units, as the paths show. The worst paths are long wires between units and from reset tap copies to their loads, which a placement without the bands leaves far apart: on seed 1 the register bus's scrub scheduler to the transmitter FIFO's RAM (13.50 ns against 11.1) and a copy of the reader's SRAM-domain tap to engine 2's chunk buffer scrub walker (10.93 ns against 6.67), on seed 2 the splitter's scheduler state to its command queue (12.29 ns, 10.27 ns of it routing). The bands, which would keep each copy together, do not route (issue 1).
 3. **Out-of-context timing misses.** The splitter's `sram_clk` reaches 151 to 188 MHz against 200 after the frame writer's intakes and pipelining (125 to 130 before). It meets its own 150 MHz on four seeds, and three of the remaining paths lie in the dual-clock queue primitives (`runs/ooc/splitter/record.rst`). The link receiver group's `sram_clk` reaches 155.5 MHz against 200, inside the event queue primitive (`runs/ooc/link/record.rst`). The transmitter's `tx_clk` reaches 169 to 184 MHz against 187 on four seeds (`runs/ooc/tx/record.rst`). The dual-clock ECC FIFO's write sides reach 163 to 183 MHz and the 512-word read side 197 to 199 MHz against the primitives' own 200 MHz check, and the event queue's read side 198.7 MHz (`runs/ooc/common/record.rst`).
-4. **LUTs over the requirements' estimates** (whole-design synthesis of commit `112c578`, unit report, `runs/full/2026-12-23`): link receivers 12,214 against 3,600, frame writer and splitter 11,440 against 4,500, stitcher 5,699 against 3,800, transmitter 4,276 against 1,400, register bus 3,838 against 2,600, SRAM controllers 4,817 against 4,800, reorder buffer 2,406 against 2,400; total 67,883 against 48,300 (81% of the device). The engines (23,193 against 25,200) are within theirs. The main costs are the voters and mismatch monitors of every protected bit, the dual-clock ECC FIFOs of about 1,950 LUTs each (four link buffers and the transmitter FIFO), the 52 reset taps and the stitcher's order stage in three copies. The split between the register bus and the splitter in the unit report moves with the names of the reset taps and of the writer's new signals (about 1,300 LUTs between the last two synthesis runs, against a total change of 227) and was not traced.
+4. **LUTs over the requirements' estimates** (whole-design synthesis of commit `021b252`, unit report, `runs/full/2026-12-24`): link receivers 12,286 against 3,600, frame writer and splitter 11,587 against 4,500, stitcher 5,936 against 3,800, transmitter 4,261 against 1,400, register bus 3,842 against 2,600, SRAM controllers 4,836 against 4,800, reorder buffer 2,438 against 2,400; total 68,088 against 48,300 (81% of the device). The engines (22,902 against 25,200) are within theirs. The main costs are the voters and mismatch monitors of every protected bit, the dual-clock ECC FIFOs of about 1,950 LUTs each (four link buffers and the transmitter FIFO), the 52 reset taps and the stitcher's order stage in three copies. The split between the register bus and the splitter in the unit report moves with the names of the reset taps and of the writer's new signals (about 1,300 LUTs between the two synthesis runs of `runs/full/2026-12-23`, against a total change of 227) and was not traced. Between `runs/full/2026-12-23` and `runs/full/2026-12-24`, units whose RTL did not change moved by up to 291 LUTs.
 5. **Block RAMs.** The link receivers take 16 against 8: a 512-word link buffer needs four block RAMs because its scrub walker reads and writes on the write port and a true dual port is 18 bits wide. The whole design uses 98 of the 110 estimated.
 6. **A transient in a shared next-state cone is not masked.** The link receivers, splitter, stitcher, register bus and the transmitter's status pulses and framer form the next state of most protected registers once, from one vote, to save area. An upset in a stored copy is still outvoted, but a transient in that one voter or logic cone at a clock edge reaches all three copies (review finding V-4, `doc/protection.rst`).
-7. **Open review findings.** R3-3 (a message in a queue at a core reset can be lost or counted twice), R3-5 (SRAM address and pad upsets), R3-6 (training length against the relock time), R3-7 (relock flag on every restart near the window edge), R3-11 (one voter after the three synchronizers feeds all three copies), R3-12 (the unit boxes were sized on the estimates), R3-13 (read-to-write turnaround on the SRAM bus), R3-15 (single data-path flops), the unchecked bounds of R3-16 (held-data paths, ring entries, gearing start-up), R4-3 (other copies' voters in a band's LUT sites), R4-5 (reset tap bound B5 unchecked), R4-7 (a runt pulse on a PLL lock output can reset part of a domain through the taps), R4-8 (tap release nets to far loads), R4-9 (the testbench records the voted resets, two cycles ahead of the taps), R4-10 and R4-11 (the SRAM scrub with the skid is not model-checked, and its stage list and race table disagree at one offset), R4-12 (the stitcher's order stage cost), R5-3 (the intake flags follow a count load two cycles late), R5-5 to R5-7 (margins and messages of the writer's text), R6-1 (no run puts an ingest reset between a frame's last words and its close event), R6-2 (a deskew fault held on one link hides the interrupt of another's), R6-3 (a link reset asserted in the setup or hold window of a `link_clk` edge can still write one ring entry that the reader takes), R6-4 (a link reset after a counted ring disagreement counts another), R6-5 (a core reset during the paced count-out of a frame-number gap loses the rest of the count) and R6-7 (a status count that wraps loses one counter event) are open; the slot model has no ingest or core reset, and the scrub model does not cover the write-back hold.
+7. **Open review findings.** R3-3 (a message in a queue at a core reset can be lost or counted twice), R3-5 (SRAM address and pad upsets), R3-6 (training length against the relock time), R3-7 (relock flag on every restart near the window edge), R3-11 (one voter after the three synchronizers feeds all three copies), R3-12 (the unit boxes were sized on the estimates), R3-13 (read-to-write turnaround on the SRAM bus), R3-15 (single data-path flops), the unchecked bounds of R3-16 (held-data paths, ring entries, gearing start-up), R4-3 (other copies' voters in a band's LUT sites), R4-5 (reset tap bound B5 unchecked), R4-7 (a runt pulse on a PLL lock output can reset part of a domain through the taps), R4-8 (tap release nets to far loads), R4-9 (the testbench records the voted resets, two cycles ahead of the taps), R4-10 and R4-11 (the SRAM scrub with the skid is not model-checked, and its stage list and race table disagree at one offset), R4-12 (the stitcher's order stage cost), R5-3 (the intake flags follow a count load two cycles late), R5-5 to R5-7 (margins and messages of the writer's text), R6-1 (no run puts an ingest reset between a frame's last words and its close event), R6-2 (a deskew fault held on one link hides the interrupt of another's), R6-3 (a link reset asserted in the setup or hold window of a `link_clk` edge can still write one ring entry that the reader takes), R6-4 (a link reset after a counted ring disagreement counts another), R6-7 (a status count that wraps loses one counter event), R7-5 (a frame closed on the last edge before a core reset is counted nowhere), R7-6 (the drop counts' hold selects with a reset that can assert asynchronously) and R7-7 (an upset during a core reset is repaired but not counted) are open; the slot model has no ingest or core reset, and the scrub model does not cover the write-back hold.
 8. **Not yet run or measured.** Line coverage of the testbenches (the requirement is 90%), the smoke test on the synthesized netlist, the full-length top-level runs (`make -C tb/top full`; DR-2's `span` showed the slot end but failed on a testbench fault fixed since, and was not rerun), and hold figures: nextpnr-ecp5 0.11 writes none for these runs, and the report's hold section prints 0 violations when nextpnr's violation line is absent, which is not a measurement.
 9. **Four-state run.** `make -C tb/top four_state` (Icarus 13) does not compile: assignment patterns with `default:` in the splitter package, a struct assigned both continuously and in an `always_ff` in the engine, and variable-index part selects in the link receivers and the frame writer. The two-state power-up runs listed under Met stand in for it.
 10. **Checks that passed planted faults they should catch** (found by probing the planted-fault runner, not yet table rows): the floorplan table check passes a box or band moved or shrunk into free space, and `pinplan.py check --lpf` does not check `FREQUENCY` lines. Planted-fault rows m7 and m9 move unit boxes, which no longer decide where anything is placed.
-11. **Smaller open points.** `ecc_scrub` reports a single error in its decide cycle while the protocols note counts it at the write-back; the reorder bank's walker (seven words in flight) is not model-checked; the frame writer drops a gap or close event without an open one silently, where the protocols note calls an unexpected message a design error; the top level ORs two link flags just before a synchronizer, which can glitch; the transmitter's two-bit flush state crosses as a bundle whose two bits can change together; the top-level front-end model repeats much of the link testbench's front-end model; no CI testbench upsets the SRAM controller's registers, its new skid included (a run outside CI raised one mismatch for each of 2,673 single-copy upsets with the traffic correct); a close event now takes up to seven cycles to stop the frame writer's intakes, which is safe after a stop's 32 idle periods but not simulated for a frame cut on a full buffer followed at once by the next; the generic `tmr_state_reg` with its pipelined monitor sits in the splitter's folder, not in the protection primitives. A link status clear in the same ingest cycle as a link flag's rising edge clears the flag, so that edge and its interrupt are lost (the counters are not affected). The stitcher sends its frame drops during a held flush one pulse a frame, unpaced, so a backlog of very short frames could saturate counter `0x05F`. No transmitter test exercises the gate that keeps disagreements out of the counts during a `tx_clk` reset, because the compare flags now start at zero, and its planted fault was replaced by one on the read-error gate. A frame whose last words were taken just before an ingest flush can come out whole with the `reset` flag, because the writer's completion flags lag by two cycles. The top-level checker fails a whole frame that a restarted acquisition's frame does not abut when the cut frame's open event was flushed, so `zero_frame` starts its sweep 25 ns after the open. `tb/top/waivers.vlt` still waives a synchronizer `splitter.ingest_to_sram` that no longer exists.
+11. **Smaller open points.** `ecc_scrub` reports a single error in its decide cycle while the protocols note counts it at the write-back; the reorder bank's walker (seven words in flight) is not model-checked; the frame writer drops a gap or close event without an open one silently, where the protocols note calls an unexpected message a design error; the top level ORs two link flags just before a synchronizer, which cannot glitch only because the flags never move in opposite directions at one edge, and no check covers that; the transmitter's two-bit flush state crosses as a bundle whose two bits can change together; the top-level front-end model repeats much of the link testbench's front-end model; no CI testbench upsets the SRAM controller's registers, its new skid included (a run outside CI raised one mismatch for each of 2,673 single-copy upsets with the traffic correct); a close event now takes up to seven cycles to stop the frame writer's intakes, which is safe after a stop's 32 idle periods but not simulated for a frame cut on a full buffer followed at once by the next; the generic `tmr_state_reg` with its pipelined monitor sits in the splitter's folder, not in the protection primitives. The stitcher sends its frame drops during a held flush one pulse a frame, unpaced, so a backlog of very short frames could saturate counter `0x05F`. No transmitter test exercises the gate that keeps disagreements out of the counts during a `tx_clk` reset, because the compare flags now start at zero, and its planted fault was replaced by one on the read-error gate. A frame whose last words were taken just before an ingest flush can come out whole with the `reset` flag, because the writer's completion flags lag by two cycles. The top-level checker fails a whole frame that a restarted acquisition's frame does not abut when the cut frame's open event was flushed, so `zero_frame` starts its sweep 25 ns after the open. `tb/top/waivers.vlt` still waives a synchronizer `splitter.ingest_to_sram` that no longer exists.
 12. **The requirements' later change is not built.** The stitcher emits no per-frame index record (the data formats only keep trailer bits 57:32 for it), and the splitter has no housekeeping priority class: every frame goes through one ring of records, as the frame writer, chunk reader and splitter note says in its section on the later change.
