@@ -342,7 +342,7 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
      - power-up only
      - their domains
 
-The power-up resets clear what must survive every other reset: the held link calibration, the frame numbers and the splitter's drop counts still to be counted out. ``core_hard_rst`` keeps the counters, the error log and the core soft reset count of the register bus through a soft core reset.
+The power-up resets clear what must survive every other reset: the held link calibration, the frame numbers, and the splitter's count of frames held at a core reset, its drop counts still to be counted out and their two pulse registers. ``core_hard_rst`` keeps the counters, the error log and the core soft reset count of the register bus through a soft core reset.
 
 .. list-table::
    :header-rows: 1

@@ -439,6 +439,51 @@ The frame writer's event check at a flush, the drop counts kept through a core r
      - Text fixed, with R7-3 and R7-4 fixed in the RTL.
      - None
 
+Review of the flag hold rule
+----------------------------
+
+The two-cycle levels of the link flags, the splitter's drop pulse registers and the count of frames held emptied as it is added were reviewed from the requirements, the two changes and the sections they touch, with cases worked by hand and an exhaustive model of the flag logic over 8 to 10 cycles outside the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R8-1
+     - ``flag_relock`` is set and the host has cleared ``IRQ_STATUS`` bit 2 but not the flags. A start with a new link mask recalibrates and ``flag_recal`` rises, but the top level ORs the two flags before they cross, so the level stays high and bit 2 is not set.
+     - medium
+     - Open, stated in the host interface's Interrupt table. Cross the two flags separately and set bit 2 on a rise of either.
+     - None
+   * - R8-2
+     - As R7-6, with the new pulse registers: a ``core_rst`` from a PLL lock loss that reaches the pulse registers and the drop counts on different sides of an edge counts a frame twice or not at all, and a split between the copies can change the count by 255.
+     - medium
+     - Open with R7-6.
+     - None
+   * - R8-3
+     - A relock, then an ingest reset a few ns after the edge that raised its flag: the flag is high for less than a cycle. A recalibration held for after a clear, then an ingest reset: the flag never rises, and the new calibration stays in force.
+     - low
+     - Text: the link group note says an ingest reset clears the flags and the held events at once. Open as a fault.
+     - None
+   * - R8-4
+     - A second status clear one or two cycles after the first, or three when the first waited, drops the events held for after the first.
+     - low
+     - Text: the note says so, and that the host's clears reach the group at least one SPI transaction apart, so the host cannot cause it.
+     - None
+   * - R8-5
+     - The count of frames held lags the records by a cycle in two more ways: a frame ended on the last edge before a core reset is counted as held although it was sent, and frames dropped from the ring by an SRAM reset on that edge are counted as SRAM drops and as held.
+     - low
+     - Open, listed in the splitter note with R7-5, for the same reason.
+     - None
+   * - R8-6
+     - Text: the link group note said all four flags set the interrupt (the cut flag sets none, and relock and recalibration are one level), the host interface's row said every event before a clear gives a rise the interrupt sees, a port row pointed the wrong way, and the power-up paragraph of the clock and reset plan did not list the pulse registers or the count of frames held.
+     - low
+     - Text fixed.
+     - None
+
 Findings from verification and implementation
 ---------------------------------------------
 

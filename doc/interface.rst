@@ -304,7 +304,7 @@ Interrupt
      - any drop counter (28 to 31) moves
    * - 2
      - link latency flag
-     - the link group's relock margin or recalibration flag rises
+     - the link group's relock margin or recalibration flag rises while the other is clear (the two are ORed before they cross)
    * - 3
      - link spread rejected
      - the link group's spread flag rises
@@ -533,7 +533,7 @@ Where requests meet
    * - ``ACQ_COMMAND`` bit 2 and a lock loss or bad framing word of a link in the cycle the clear reaches the link group
      - The link's status count restarts at 1, and the event is counted once in its counter (``0x061`` to ``0x068``).
    * - ``ACQ_COMMAND`` bit 2 and a spread, recalibration, relock or cut event within a cycle of the clear reaching the link group
-     - Every flag stays at each level for two ``ingest_clk`` cycles. An event in the cycle before the clear gives a rise that the interrupt sees, and the clear acts a cycle late. An event from the clear's cycle until the flags have been low for two cycles sets its flag after that, and its rise sets the interrupt source.
+     - Every flag stays at each level for two ``ingest_clk`` cycles. An event in the cycle before the clear rises its flag, if the flag was low, and the clear acts a cycle late. An event from the clear's cycle until the flags have been low for two cycles sets its flag after that. The rise of the spread flag sets bit 3, and the rise of the relock or recalibration flag sets bit 2 when the other of the two is low. The cut flag sets no source.
    * - Host clear of an ``IRQ_STATUS`` bit and a new event of that source in the same cycle
      - The bit stays set. So does it for an event in the cycle before the clear.
    * - ``LOG_CONTROL`` clear and a new log entry chosen in the cycle the clear acts

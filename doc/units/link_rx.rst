@@ -298,12 +298,17 @@ Errors and flags
      - frame cut at its last whole period, close event with ``reset``, ``flag_cut`` and
        ``cut_count``
 
-The four flags are sticky until ``status_clear`` and cross to ``core_clk`` as levels, whose
-rising edges set the interrupt. Each level therefore lasts at least two ``ingest_clk``
-cycles, longer than two ``core_clk`` periods. A clear that comes in the cycle after a flag
-rose acts a cycle later. Events from a clear's cycle until the flags have been low for two
-cycles are held and then set their flags, so each of them gives a rising edge. A clear in the cycle after a cut can leave ``flag_cut`` clear while
-``cut_count`` counts the cut after its restart.
+The four flags are sticky until ``status_clear``. The spread flag, and the relock and
+recalibration flags ORed into one level, cross to ``core_clk``, where the interrupt takes
+their rising edges. The cut flag is read in the link status only. Each level lasts at
+least two ``ingest_clk`` cycles, longer than two ``core_clk`` periods. A clear that comes
+in the cycle after a flag rose acts a cycle later. Events from a clear's cycle until the
+flags have been low for two cycles are held and then set their flags, so each of them
+gives its flag a rising edge. A second clear while events are held drops them, which the
+host cannot cause, because its clears reach the group at least one SPI transaction
+apart. An ingest reset clears the flags and the held events at once, so it can end a
+level early and lose an event held for after a clear. A clear in the cycle after a cut
+can leave ``flag_cut`` clear while ``cut_count`` counts the cut after its restart.
 
 Resets
 ------
@@ -435,7 +440,7 @@ Ports
      - boundary in half steps after sample phase 0, links of the calibration
    * - ``flag_spread``, ``flag_recal``, ``flag_relock``, ``flag_cut``
      - 1 each
-     - sticky until ``status_clear``, each level held for two cycles (see below)
+     - sticky until ``status_clear``, each level held for two cycles (section Errors and flags)
    * - ``cut_count``
      - 16
      - frames cut by a refused transfer, cleared like the counts above

@@ -402,12 +402,14 @@ is taken on either side.
    * - ``sram_power_rst``, ``core_power_rst``
      - Power-up only. They clear the frame numbers on the two sides, which start at 0.
 
-Three windows of a core reset are not counted exactly. A ``FRAME_WRITTEN`` still in the
+Three kinds of window of a core reset are not counted exactly. A ``FRAME_WRITTEN`` still in the
 message queue when the reset flushes it is lost without a count, because the writer has
 let the frame go and the splitter never closed it. A frame whose ``SLOT_REQUEST`` is flushed
 the same way, or whose ``SLOT_DENY`` is, is counted twice, by the writer and again from the
 frame number gap or as denied. The count of frames held follows the records a cycle late,
-so a frame closed on the last edge before the reset asserts is counted nowhere.
+so on the last edge before the reset asserts a frame closed is counted nowhere, a frame
+ended is counted as held although it was sent, and the frames that an SRAM reset drops
+from the ring are counted both as SRAM reset drops and as held.
 
 The drops to be counted on ``frame_drop_sram_reset`` are held in a 16-bit count and sent as
 one pulse every 16 cycles, because a register bus counter counts exactly only up to six

@@ -71,7 +71,7 @@ Every missed target, failing test and part not yet built is listed here with its
 4. **LUTs over the requirements' estimates** (whole-design synthesis of commit `021b252`, unit report, `runs/full/2026-12-24`): link receivers 12,286 against 3,600, frame writer and splitter 11,587 against 4,500, stitcher 5,936 against 3,800, transmitter 4,261 against 1,400, register bus 3,842 against 2,600, SRAM controllers 4,836 against 4,800, reorder buffer 2,438 against 2,400; total 68,088 against 48,300 (81% of the device). The engines (22,902 against 25,200) are within theirs. The main costs are the voters and mismatch monitors of every protected bit, the dual-clock ECC FIFOs of about 1,950 LUTs each (four link buffers and the transmitter FIFO), the 52 reset taps and the stitcher's order stage in three copies. The split between the register bus and the splitter in the unit report moves with the names of the reset taps and of the writer's new signals (about 1,300 LUTs between the two synthesis runs of `runs/full/2026-12-23`, against a total change of 227) and was not traced. Between `runs/full/2026-12-23` and `runs/full/2026-12-24`, units whose RTL did not change moved by up to 291 LUTs.
 5. **Block RAMs.** The link receivers take 16 against 8: a 512-word link buffer needs four block RAMs because its scrub walker reads and writes on the write port and a true dual port is 18 bits wide. The whole design uses 98 of the 110 estimated.
 6. **A transient in a shared next-state cone is not masked.** The link receivers, splitter, stitcher, register bus and the transmitter's status pulses and framer form the next state of most protected registers once, from one vote, to save area. An upset in a stored copy is still outvoted, but a transient in that one voter or logic cone at a clock edge reaches all three copies (review finding V-4, `doc/protection.rst`).
-7. **Open review findings.** R3-3 (a message in a queue at a core reset can be lost or counted twice), R3-5 (SRAM address and pad upsets), R3-6 (training length against the relock time), R3-7 (relock flag on every restart near the window edge), R3-11 (one voter after the three synchronizers feeds all three copies), R3-12 (the unit boxes were sized on the estimates), R3-13 (read-to-write turnaround on the SRAM bus), R3-15 (single data-path flops), the unchecked bounds of R3-16 (held-data paths, ring entries, gearing start-up), R4-3 (other copies' voters in a band's LUT sites), R4-5 (reset tap bound B5 unchecked), R4-7 (a runt pulse on a PLL lock output can reset part of a domain through the taps), R4-8 (tap release nets to far loads), R4-9 (the testbench records the voted resets, two cycles ahead of the taps), R4-10 and R4-11 (the SRAM scrub with the skid is not model-checked, and its stage list and race table disagree at one offset), R4-12 (the stitcher's order stage cost), R5-3 (the intake flags follow a count load two cycles late), R5-5 to R5-7 (margins and messages of the writer's text), R6-1 (no run puts an ingest reset between a frame's last words and its close event), R6-2 (a deskew fault held on one link hides the interrupt of another's), R6-3 (a link reset asserted in the setup or hold window of a `link_clk` edge can still write one ring entry that the reader takes), R6-4 (a link reset after a counted ring disagreement counts another), R6-7 (a status count that wraps loses one counter event), R7-5 (a frame closed on the last edge before a core reset is counted nowhere), R7-6 (the drop counts' hold selects with a reset that can assert asynchronously) and R7-7 (an upset during a core reset is repaired but not counted) are open; the slot model has no ingest or core reset, and the scrub model does not cover the write-back hold.
+7. **Open review findings.** R3-3 (a message in a queue at a core reset can be lost or counted twice), R3-5 (SRAM address and pad upsets), R3-6 (training length against the relock time), R3-7 (relock flag on every restart near the window edge), R3-11 (one voter after the three synchronizers feeds all three copies), R3-12 (the unit boxes were sized on the estimates), R3-13 (read-to-write turnaround on the SRAM bus), R3-15 (single data-path flops), the unchecked bounds of R3-16 (held-data paths, ring entries, gearing start-up), R4-3 (other copies' voters in a band's LUT sites), R4-5 (reset tap bound B5 unchecked), R4-7 (a runt pulse on a PLL lock output can reset part of a domain through the taps), R4-8 (tap release nets to far loads), R4-9 (the testbench records the voted resets, two cycles ahead of the taps), R4-10 and R4-11 (the SRAM scrub with the skid is not model-checked, and its stage list and race table disagree at one offset), R4-12 (the stitcher's order stage cost), R5-3 (the intake flags follow a count load two cycles late), R5-5 to R5-7 (margins and messages of the writer's text), R6-1 (no run puts an ingest reset between a frame's last words and its close event), R6-2 (a deskew fault held on one link hides the interrupt of another's), R6-3 (a link reset asserted in the setup or hold window of a `link_clk` edge can still write one ring entry that the reader takes), R6-4 (a link reset after a counted ring disagreement counts another), R6-7 (a status count that wraps loses one counter event), R7-5 and R8-5 (the count of frames held lags the records by a cycle, so a frame closed, ended or dropped on the last edge before a core reset is counted nowhere or twice), R7-6 and R8-2 (the drop counts' hold and pulse gate select with a reset that can assert asynchronously), R7-7 (an upset during a core reset is repaired but not counted), R8-1 (a rise of the relock or recalibration flag while the other is set raises no interrupt, because the two are ORed before they cross) and R8-3 (an ingest reset can cut a flag level short or lose an event held for after a clear) are open; the slot model has no ingest or core reset, and the scrub model does not cover the write-back hold.
 8. **Not yet run or measured.** Line coverage of the testbenches (the requirement is 90%), the smoke test on the synthesized netlist, the full-length top-level runs (`make -C tb/top full`; DR-2's `span` showed the slot end but failed on a testbench fault fixed since, and was not rerun), and hold figures: nextpnr-ecp5 0.11 writes none for these runs, and the report's hold section prints 0 violations when nextpnr's violation line is absent, which is not a measurement.
 9. **Four-state run.** `make -C tb/top four_state` (Icarus 13) does not compile: assignment patterns with `default:` in the splitter package, a struct assigned both continuously and in an `always_ff` in the engine, and variable-index part selects in the link receivers and the frame writer. The two-state power-up runs listed under Met stand in for it.
 10. **Checks that passed planted faults they should catch** (found by probing the planted-fault runner, not yet table rows): the floorplan table check passes a box or band moved or shrunk into free space, and `pinplan.py check --lpf` does not check `FREQUENCY` lines. Planted-fault rows m7 and m9 move unit boxes, which no longer decide where anything is placed.
